@@ -159,7 +159,8 @@ wrap when the laps differ. Its pointers follow these rules:
 * An allocation takes the tail position and advances the tail. When the head
   and tail laps are equal and the tail is at or past the wrap point, the
   allocation instead takes position 0, the lap bit toggles, and the position at
-  which the tail wrapped is recorded as the head's wrap point.
+  which the tail wrapped is recorded as the head's wrap point. This wrap needs
+  the head above position 0, and otherwise the queue is full.
 * When the laps differ, the tail may advance only while it is below both the
   head and the wrap point. Otherwise the queue is full.
 * Retiring a load, or the D-cache accepting a store, advances the head by one.
@@ -446,7 +447,7 @@ Flush and commit in the same cycle              Commit applies to older ops
 Allocation across a bank boundary               Continues at offset 0 of the
                                                 next bank
 Allocation at the wrap point, head in the same  Wraps to position 0, lap
-lap                                             toggles
+lap and above position 0                        toggles
 Allocation at the wrap point, head a lap        Queue full, no allocation
 behind
 Allocation after a retirement starts            Never enters the retiring bank

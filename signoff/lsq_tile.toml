@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------------------
+# lsq_tile.toml  Sign-off configuration of the bank tile
+# ---------------------------------------------------------------------------
+
+include = "signoff/lsq_tile.limits.toml"
+design  = "designs/lsq_tile.json"
+patience = 2
+
+[files]
+synth = "build/lsq_tile/1_synth.v"
+odb   = "build/lsq_tile/6_final.odb"
+gds   = "build/lsq_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsq_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsq_tile_shift.sdc"]
+
+# Tile boundary budget: the tile registers every port and keeps 20% of the
+# 1176 ps cycle on each side, so the outside takes 80% (941 ps).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.941]
+output_ns = [0.0, 0.941]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[power]
+workload = "test=virus"
+mode     = "func"

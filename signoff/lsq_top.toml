@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------------------
+# lsq_top.toml  Sign-off configuration of the block top
+# ---------------------------------------------------------------------------
+
+include = "signoff/lsq_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/lsq_top/1_synth.v"
+odb   = "build/lsq_top/6_final.odb"
+gds   = "build/lsq_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsq_top_shift.sdc"]
+
+[[macro]]
+name = "lsq_tile"
+lef  = "build/lsq_tile/views/lsq_tile.lef"
+gds  = "build/lsq_tile/6_final.gds"
+lib  = { slow = "build/lsq_tile/views/lsq_tile_SS.lib", typical = "build/lsq_tile/views/lsq_tile_TT.lib", fast = "build/lsq_tile/views/lsq_tile_FF.lib" }
+
+[power]
+workload = "test=virus"
+mode     = "func"

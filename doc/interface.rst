@@ -167,6 +167,9 @@ wrap when the laps differ. Its pointers follow these rules:
   When the laps differ and the head reaches the recorded wrap point, the head
   moves to position 0 and its lap toggles. While the laps are equal the head
   never wraps.
+* When the tail wraps while the queue is empty, the head wraps with it, so
+  that head and tail stay equal. The store queue's commit and drain positions
+  follow the same rule.
 
 The free entries of a queue are the allocations that these rules allow before
 it is full. Dispatch receives the lap and index of every allocated entry and
@@ -310,7 +313,8 @@ capacity of N-1 banks. Both tails' wrap points then move to the start of bank
 N-1, so no entry is allocated in it from the next cycle on. Entries already in
 it stay in use. The bank is disabled, and N falls by one, once each queue has
 its laps equal and its tail at or below the bank's start, or its laps different
-and its recorded wrap point at or below the bank's start.
+and its recorded wrap point at or below the bank's start. N counts a retiring
+bank until it is disabled.
 
 7.3 Add
 -------
@@ -341,7 +345,8 @@ one. Both in one cycle leave it unchanged. The count saturates at 0 and 255.
 ------------------
 
 A disabled bank is clock-gated at its tile's clock root and its search input
-registers hold. Results of a bank are masked with the live banks of the cycle in
+registers hold. The gate closes only after every entry write presented up to
+the cycle of the disable decision has acted, so no write in flight is lost. Results of a bank are masked with the live banks of the cycle in
 which the search reached the tiles, so a disabled bank never affects an output.
 
 8. Configuration ring

@@ -403,14 +403,18 @@ update made while a transfer is in flight is sent after it completes.
 9. Resets
 =========
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The core logic leaves reset at the third rising
-edge of ``clk`` after ``rst_n`` rises, and the ring logic at the third rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises.
+Each reset pin may change at any time. It passes a two-flop synchronizer in
+its own domain, in both directions, because no ASAP7 scan flip-flop has an
+asynchronous reset. The core logic enters reset at the second rising edge of
+``clk`` after ``rst_n`` falls, and leaves it at the third rising edge after
+``rst_n`` rises, which is the first edge at which it acts normally. The ring
+logic follows ``ring_rst_n`` and ``ring_clk`` in the same way. The reset pin must
+stay low for at least three cycles of its clock.
 
-While the core logic is in reset, ``disp_ready``, ``fwd_valid``,
-``viol_valid``, ``dc_store_valid`` and ``disp_alloc_valid`` are low and the
-core accepts nothing. When it leaves reset, both queues are empty with head
+While the core logic is in reset, and from the first rising edge at which it
+is in reset, ``disp_ready``, ``fwd_valid``, ``viol_valid``, ``dc_store_valid``
+and ``disp_alloc_valid`` are low and the core accepts nothing. Inputs presented
+before the edge at which the core logic enters reset may still act. When it leaves reset, both queues are empty with head
 and tail at position 0 in lap 0, N is 8, the wrap points are at the end of bank
 7, the counts are zero and the working configuration holds the reset values.
 ``disp_ready`` rises in the first cycle after the core logic leaves reset. The

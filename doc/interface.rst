@@ -179,7 +179,11 @@ returns them with a flush.
 ===========
 
 ``disp_ready`` is high in cycle m when each queue has at least four free
-entries after every allocation requested in cycles before m. A request is
+entries after every allocation requested in cycles before m. In that count an
+entry freed by a retirement or a D-cache acceptance in cycle k is free from
+cycle k+3 on, a tail restored by a flush in cycle k counts from cycle k+2 on,
+and a wrap point moved by the resize controller in cycle k counts from cycle
+k+1 on. A request is
 accepted in a cycle when ``disp_ready`` is high and any ``disp_valid`` bit is
 set. Loads of an accepted request take consecutive load entries from the load
 tail in slot order, and stores likewise from the store tail. For a request

@@ -81,26 +81,21 @@ module lsq_search
     end
   end
 
-  // The fields of an idle port hold, so the broadcast nets to the tiles stay quiet.
+  // The fields of an idle port hold, so the broadcast nets to the tiles stay quiet. A hold mux
+  // is used rather than a clock gate, whose enable would follow a pin arriving 530 ps late.
   for (genvar p = 0; p < LOAD_PORTS; p++) begin : g_load_pins
-    logic                  load_clk;
     logic [LQ_INDEX_W-1:0] index;
     logic [ADDR_W-1:0]     addr;
     logic [MASK_W-1:0]     mask;
     logic [TAG_W-1:0]      rob_tag;
 
-    lsq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (agu_load_valid[p] | test_mode),
-      .test_enable (scan_en),
-      .gated_clk   (load_clk)
-    );
-
-    always_ff @(posedge load_clk) begin
-      index   <= agu_load_index[p];
-      addr    <= agu_load_addr[p];
-      mask    <= agu_load_mask[p];
-      rob_tag <= agu_load_rob_tag[p];
+    always_ff @(posedge clk) begin
+      if (agu_load_valid[p]) begin
+        index   <= agu_load_index[p];
+        addr    <= agu_load_addr[p];
+        mask    <= agu_load_mask[p];
+        rob_tag <= agu_load_rob_tag[p];
+      end
     end
 
     assign tile_load_index[p]   = index;
@@ -110,26 +105,20 @@ module lsq_search
   end
 
   for (genvar p = 0; p < STORE_PORTS; p++) begin : g_store_pins
-    logic                  store_clk;
     logic [SQ_INDEX_W-1:0] index;
     logic [ADDR_W-1:0]     addr;
     logic [MASK_W-1:0]     mask;
     logic [DATA_W-1:0]     data;
     logic [TAG_W-1:0]      rob_tag;
 
-    lsq_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (agu_store_valid[p] | test_mode),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      index   <= agu_store_index[p];
-      addr    <= agu_store_addr[p];
-      mask    <= agu_store_mask[p];
-      data    <= agu_store_data[p];
-      rob_tag <= agu_store_rob_tag[p];
+    always_ff @(posedge clk) begin
+      if (agu_store_valid[p]) begin
+        index   <= agu_store_index[p];
+        addr    <= agu_store_addr[p];
+        mask    <= agu_store_mask[p];
+        data    <= agu_store_data[p];
+        rob_tag <= agu_store_rob_tag[p];
+      end
     end
 
     assign tile_store_index[p]   = index;

@@ -124,7 +124,10 @@ module lsq_control
   logic                                    load_room;
   logic                                    store_room;
 
-  assign accept_now  = disp_ready && !rob_flush;
+  // A flush drops the request of its own cycle. The slots are formed without
+  // it and the flush acts only on the last selects, because rob_flush
+  // arrives 640 ps into the cycle.
+  assign accept_now  = disp_ready;
   assign load_slots  = disp_valid & ~disp_store & {ALLOC_SLOTS{accept_now}};
   assign store_slots = disp_valid & disp_store & {ALLOC_SLOTS{accept_now}};
 
@@ -146,7 +149,7 @@ module lsq_control
       tile_alloc_offset <= '0;
       alloc_lap         <= '0;
     end else begin
-      tile_alloc_valid <= load_slots | store_slots;
+      tile_alloc_valid <= (load_slots | store_slots) & {ALLOC_SLOTS{!rob_flush}};
       tile_alloc_store <= store_slots;
       for (int i = 0; i < ALLOC_SLOTS; i++) begin
         tile_alloc_bank[i]   <= load_slot_bank[i] | store_slot_bank[i];
@@ -256,6 +259,7 @@ module lsq_control
     .clk            (clk),
     .reset          (reset),
     .alloc_slots    (load_slots),
+    .alloc_drop     (rob_flush),
     .slot_lap       (load_slot_lap),
     .slot_bank      (load_slot_bank),
     .slot_offset    (load_slot_offset),
@@ -289,6 +293,7 @@ module lsq_control
     .clk            (clk),
     .reset          (reset),
     .alloc_slots    (store_slots),
+    .alloc_drop     (rob_flush),
     .slot_lap       (store_slot_lap),
     .slot_bank      (store_slot_bank),
     .slot_offset    (store_slot_offset),

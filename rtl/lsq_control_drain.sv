@@ -93,10 +93,11 @@ module lsq_control_drain
   // -------------------------------------------------------------------------
 
   // A read returns three cycles after it is issued and a returned store
-  // waits in the output register or the buffer behind it. Four stores may be
-  // held between issue and acceptance, which covers the return time, so the
-  // drain keeps one store per cycle from the first cycle of ready.
-  localparam int HELD = 4;
+  // waits in the output register or the buffer behind it. The issue does not
+  // look at this cycle's acceptance, because dc_store_ready arrives 530 ps
+  // into the cycle, so five stores are held between issue and acceptance:
+  // four cover the return time and the fifth the acceptance not seen.
+  localparam int HELD = 5;
 
   logic                   read_lap_q;
   logic [3:0]             read_bank_q;
@@ -109,7 +110,7 @@ module lsq_control_drain
 
   assign accept = store_valid && store_ready;
   assign issue  = ({read_lap_q, read_bank_q, read_offset_q} != {commit_lap_q, commit_bank_q, commit_offset_q})
-                  && (held_q != 3'(HELD) || accept);
+                  && (held_q != 3'(HELD));
 
   // A zero step still moves a pointer left on the old tail across its wrap
   lsq_control_advance #(

@@ -15,6 +15,7 @@ module lsq_control_queue
 
   // Allocation from the dispatch pins
   input  logic [ALLOC_SLOTS-1:0]                  alloc_slots,
+  input  logic                                    alloc_drop,
   output logic [ALLOC_SLOTS-1:0]                  slot_lap,
   output logic [ALLOC_SLOTS-1:0][BANK_W-1:0]      slot_bank,
   output logic [ALLOC_SLOTS-1:0][OFFSET_BITS-1:0] slot_offset,
@@ -167,6 +168,13 @@ module lsq_control_queue
         record_offset_d = '0;
       end
     end
+    if (alloc_drop) begin
+      tail_lap_d      = tail_lap_q;
+      tail_bank_d     = tail_bank_q;
+      tail_offset_d   = tail_offset_q;
+      record_bank_d   = record_bank_q;
+      record_offset_d = record_offset_q;
+    end
     if (restore_valid) begin
       tail_lap_d    = restore_lap;
       tail_bank_d   = {1'b0, restore_bank};
@@ -286,7 +294,7 @@ module lsq_control_queue
     assign room_after[k] = (free_entries >= FREE_W'(ALLOC_SLOTS + k));
   end
 
-  assign room = room_after[alloc_count];
+  assign room = alloc_drop ? room_after[0] : room_after[alloc_count];
 
   assign occupancy = laps_equal ? tail_position - head_position
                                 : record_position - head_position + tail_position;

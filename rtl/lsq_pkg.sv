@@ -28,7 +28,6 @@ package lsq_pkg;
   localparam int MASK_W       = 8;
   localparam int DATA_W       = 64;
   localparam int TAG_W        = 9;
-  localparam int COUNT_W      = 8;
 
   // Scan chains
   localparam int TILE_CHAINS  = 2;

@@ -7,8 +7,6 @@ module lsq_search
 (
   input  logic                                                  clk,
   input  logic                                                  reset,
-  input  logic                                                  scan_en,
-  input  logic                                                  test_mode,
 
   // Load search pins
   input  logic [LOAD_PORTS-1:0]                                 agu_load_valid,

@@ -232,8 +232,6 @@ module lsq_top
   lsq_search u_search (
     .clk                (clk),
     .reset              (core_reset),
-    .scan_en            (scan_en),
-    .test_mode          (test_mode),
     .agu_load_valid     (agu_load_valid),
     .agu_load_index     (agu_load_index),
     .agu_load_addr      (agu_load_addr),

@@ -1,0 +1,181 @@
+# ---------------------------------------------------------------------------
+# Makefile  Okavango-LSQ implementation flow
+# ---------------------------------------------------------------------------
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+NUM_CORES    ?= 4
+export NUM_CORES FLOW_HOME
+
+LEVELS       := lsq_tile lsq_top
+STAGES       := synth floorplan pdn scan place abstract
+LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check clean))
+
+.PHONY: all tile top check check-bad-input $(STAGES) $(LEVEL_TARGETS)
+
+ifeq ($(LEVEL),)
+
+# ===========================================================================
+# Entry points
+# ===========================================================================
+all: top
+
+tile:
+	$(MAKE) LEVEL=lsq_tile place
+
+top:
+	$(MAKE) LEVEL=lsq_top place
+
+synth floorplan pdn scan place check:
+	$(MAKE) LEVEL=lsq_tile $@
+	$(MAKE) LEVEL=lsq_top $@
+
+abstract check-bad-input:
+	$(MAKE) LEVEL=lsq_tile $@
+
+$(LEVEL_TARGETS):
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
+
+else
+
+# ===========================================================================
+# One level
+# ===========================================================================
+include flow/$(LEVEL)/config.mk
+
+BUILD        := $(CURDIR)/build/$(LEVEL)
+STAGE        := $(PYTHON) scripts/run_stage.py
+OPENROAD_RUN := stdbuf -oL -eL $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
+export LEVEL BUILD
+
+# ---- Kit -------------------------------------------------------------------
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_NAMES     := LVT SLVT RVT
+liberty       = $(foreach vt,$(VT_NAMES),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+                  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  SEQ_$(vt)_$(1)_nldm_220123.lib))
+export TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIBS    := $(call liberty,SS)
+export TYPICAL_LIBS := $(call liberty,TT)
+export FAST_LIBS    := $(call liberty,FF)
+
+# Mapping and repair leave out the kit's weak and scan cells, DFFHQx4 (no
+# scan twin) and RVT, which is loaded only for the clock gate and the port
+# driver. Synthesis maps to LVT alone, and SLVT enters only where repair
+# needs it, to keep its share low.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+export DONT_USE_CELLS := $(DONT_USE)
+
+# ---- Inputs ----------------------------------------------------------------
+RTL_FILES    := $(VERILOG_FILES)
+CONSTRAINTS  := $(SDC_FILE) $(SDC_SHIFT)
+COMMON_TCL   := flow/scripts/open.tcl
+# An SDC name that matches nothing stops the stage
+LOG_FAIL     := "[ERROR" "[WARNING STA-036" "[WARNING STA-0471]"
+
+# A stage restarts when the content of its inputs or the value of one of its
+# variables changes.
+KIT_VARS       := TECH_LEF CELL_LEFS SLOW_LIBS TYPICAL_LIBS FAST_LIBS NUM_CORES
+SYNTH_VARS     := DESIGN_NAME VERILOG_FILES SYNTH_HDL_FRONTEND CORNER ASAP7_USE_VT \
+                  ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE SYNTH_ARGS SYNTH_HIERARCHICAL \
+                  SYNTH_MINIMUM_KEEP_SIZE SYNTH_DONT_USE
+FLOORPLAN_VARS := $(KIT_VARS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PIN_LAYERS \
+                  STRAP_PITCH M5_STRAP_OFFSET M5_STRAP_WIDTH M5_STRAP_SPACING \
+                  M6_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING \
+                  SOUTH_BAND SPINE_WIDTH CHANNEL
+PDN_VARS       := $(KIT_VARS) STRAP_PITCH M5_STRAP_OFFSET M5_STRAP_WIDTH M5_STRAP_SPACING \
+                  M6_STRAP_OFFSET M6_STRAP_WIDTH M6_STRAP_SPACING \
+                  TILE_FEED_PITCH BUMP_PITCH BUMP_PAD
+SCAN_VARS      := $(KIT_VARS) SCAN_EXCLUDE
+PLACE_VARS     := $(KIT_VARS) SCAN_CHAINS MAX_ROUTING_LAYER PLACE_DENSITY \
+                  PLACE_DENSITY_ADDON DONT_USE_CELLS
+export SYNTH_DONT_USE
+
+ifeq ($(LEVEL),lsq_top)
+TILE_BUILD   := $(CURDIR)/build/lsq_tile
+export TILE_LEF          := $(TILE_BUILD)/views/lsq_tile.lef
+export TILE_SLOW_LIB     := $(TILE_BUILD)/views/lsq_tile_SS.lib
+export TILE_TYPICAL_LIB  := $(TILE_BUILD)/views/lsq_tile_TT.lib
+export TILE_FAST_LIB     := $(TILE_BUILD)/views/lsq_tile_FF.lib
+TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB)
+endif
+
+# ---- Stages ----------------------------------------------------------------
+.PHONY: tile-views run-script
+
+synth:
+	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
+	  --log $(BUILD)/logs/1_synth.log \
+	  --inputs $(RTL_FILES) $(SDC_FILE) flow/scripts/synth.sh scripts/cell_mix.py \
+	  --outputs $(BUILD)/1_synth.v \
+	  --vars $(SYNTH_VARS) \
+	  -- bash flow/scripts/synth.sh "$(SYNTH_DONT_USE)"
+	@cat $(BUILD)/reports/synth_cells.txt
+
+floorplan: synth $(if $(TILE_VIEWS),tile-views)
+	@$(STAGE) --name $(LEVEL)/floorplan --stamp $(BUILD)/2_floorplan.stamp \
+	  --log $(BUILD)/logs/2_floorplan.log \
+	  --inputs $(BUILD)/1_synth.v $(CONSTRAINTS) $(COMMON_TCL) \
+	           flow/$(LEVEL)/floorplan.tcl $(TILE_VIEWS) \
+	  --outputs $(BUILD)/2_floorplan.odb --vars $(FLOORPLAN_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/$(LEVEL)/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) --name $(LEVEL)/pdn --stamp $(BUILD)/3_pdn.stamp \
+	  --log $(BUILD)/logs/3_pdn.log \
+	  --inputs $(BUILD)/2_floorplan.odb $(COMMON_TCL) flow/$(LEVEL)/pdn.tcl \
+	  --outputs $(BUILD)/3_pdn.odb --vars $(PDN_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/$(LEVEL)/pdn.tcl
+
+scan: pdn
+	@$(STAGE) --name $(LEVEL)/scan --stamp $(BUILD)/4_scan.stamp \
+	  --log $(BUILD)/logs/4_scan.log \
+	  --inputs $(BUILD)/3_pdn.odb $(COMMON_TCL) flow/scripts/scan.tcl \
+	  --outputs $(BUILD)/4_scan.odb --vars $(SCAN_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/scripts/scan.tcl
+
+place: scan
+	@$(STAGE) --name $(LEVEL)/place --stamp $(BUILD)/5_place.stamp \
+	  --log $(BUILD)/logs/5_place.log \
+	  --inputs $(BUILD)/4_scan.odb $(CONSTRAINTS) $(COMMON_TCL) \
+	           flow/scripts/place.tcl flow/scripts/stitch.tcl \
+	  --outputs $(BUILD)/5_place.odb --vars $(PLACE_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/scripts/place.tcl
+	@cat $(BUILD)/reports/place_summary.txt
+
+abstract: place
+	@$(STAGE) --name $(LEVEL)/abstract --stamp $(BUILD)/abstract.stamp \
+	  --log $(BUILD)/logs/abstract.log \
+	  --inputs $(BUILD)/5_place.odb $(CONSTRAINTS) $(COMMON_TCL) \
+	           flow/scripts/abstract.tcl \
+	  --outputs $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_SS.lib \
+	            $(BUILD)/views/$(LEVEL)_TT.lib $(BUILD)/views/$(LEVEL)_FF.lib \
+	  --vars $(KIT_VARS) --fail-on "[ERROR" \
+	  -- bash -c 'for corner in slow typical fast; do \
+	       VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/scripts/abstract.tcl || exit 1; done'
+
+# The tile's own settings must not inherit the top's exported ones
+tile-views:
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) LEVEL=lsq_tile NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) abstract
+
+# An own openroad script with this level's settings
+run-script:
+	$(OPENROAD_RUN) $(SCRIPT)
+
+check:
+	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(BUILD)/5_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan that breaks its targets
+check-bad-input:
+	! CHECK_LEVEL=lsq_tile CHECK_DESIGN=tests/cases/bad_tile_floorplan.def \
+	  CHECK_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+endif

@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------------------
+# config.mk  Bank tile flow settings
+# ---------------------------------------------------------------------------
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# ---- Design ----------------------------------------------------------------
+export DESIGN_NAME            = lsq_tile
+export DESIGN_NICKNAME        = lsq_tile
+export PLATFORM               = asap7
+export DESIGN_JSON            = $(PROJECT_ROOT)/designs/lsq_tile.json
+export VERILOG_FILES         := $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) $(PROJECT_ROOT))
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/lsq_tile_func.sdc
+export SDC_SHIFT              = $(PROJECT_ROOT)/constraints/lsq_tile_shift.sdc
+
+# ---- Synthesis -------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# ---- Floorplan -------------------------------------------------------------
+export CORE_UTILIZATION       = 62
+export ASPECT_RATIO           = 2
+export CORE_MARGIN            = 0.54
+export PIN_LAYERS             = M4 M6
+export MAX_ROUTING_LAYER      = M6
+
+# ---- Power grid ------------------------------------------------------------
+export STRAP_PITCH            = 5.4
+export M5_STRAP_WIDTH         = 0.12
+export M5_STRAP_SPACING       = 0.072
+export M5_STRAP_OFFSET        = 0.3
+export M6_STRAP_WIDTH         = 0.288
+export M6_STRAP_SPACING       = 0.096
+export M6_STRAP_OFFSET        = 0.5
+
+# ---- Scan ------------------------------------------------------------------
+# Chain number and clock of each chain that this level stitches
+export SCAN_CHAINS            = 0:clk 1:clk
+export SCAN_EXCLUDE           =
+
+# ---- Placement -------------------------------------------------------------
+export PLACE_DENSITY          =
+export PLACE_DENSITY_ADDON    = 0.08

@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# config.mk  Top level flow settings
+# ---------------------------------------------------------------------------
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# ---- Design ----------------------------------------------------------------
+export DESIGN_NAME            = lsq_top
+export DESIGN_NICKNAME        = lsq_top
+export PLATFORM               = asap7
+export DESIGN_JSON            = $(PROJECT_ROOT)/design.json
+export VERILOG_FILES         := $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) $(PROJECT_ROOT))
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/lsq_top_func.sdc
+export SDC_SHIFT              = $(PROJECT_ROOT)/constraints/lsq_top_shift.sdc
+
+# ---- Synthesis -------------------------------------------------------------
+# The tile is hardened once and enters the top as a black box
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = lsq_tile
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+# Flat, so that logic whose outputs the spine leaves unused is removed
+export SYNTH_HIERARCHICAL     = 0
+
+# ---- Floorplan -------------------------------------------------------------
+export SOUTH_BAND             = 20
+export SPINE_WIDTH            = 50
+export CHANNEL                = 5
+export CORE_MARGIN            = 1.08
+export MAX_ROUTING_LAYER      = M7
+
+# ---- Power grid ------------------------------------------------------------
+export STRAP_PITCH            = 5.4
+export M5_STRAP_WIDTH         = 0.12
+export M5_STRAP_SPACING       = 0.072
+export M5_STRAP_OFFSET        = 0.3
+export M6_STRAP_WIDTH         = 0.288
+export M6_STRAP_SPACING       = 0.096
+export M6_STRAP_OFFSET        = 0.5
+export BUMP_PITCH             = 50
+export BUMP_PAD               = 16
+export TILE_FEED_PITCH        = 10.8
+
+# ---- Scan ------------------------------------------------------------------
+# Chains 0 to 3 run through the tile columns in the RTL
+export SCAN_CHAINS            = 4:clk 5:clk 6:ring_clk
+export SCAN_EXCLUDE           = *first_stage*
+
+# ---- Placement -------------------------------------------------------------
+# The spine's cells fill about a tenth of the free core, so the density is
+# set here rather than derived from that share.
+export PLACE_DENSITY          = 0.45

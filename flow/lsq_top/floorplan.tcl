@@ -1,0 +1,162 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl  Top outline, tile columns, channels and pins
+# ---------------------------------------------------------------------------
+source flow/scripts/open.tcl
+read_libraries slow
+open_design $build/1_synth.v
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+# ---- Tiles -----------------------------------------------------------------
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {u_tile(\d+)$} [$inst getName] -> bank]} {
+        dict set tiles $bank $inst
+    }
+}
+if {[lsort -integer [dict keys $tiles]] ne {0 1 2 3 4 5 6 7}} {
+    error "tile instances found for banks [lsort [dict keys $tiles]]"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width  [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+# ---- Outline ---------------------------------------------------------------
+# An inverted T: the south band runs across the die, and the spine rises
+# between the two tile columns. The spine width and the north margin are
+# rounded up to whole sites and rows.
+set margin  $::env(CORE_MARGIN)
+set band    $::env(SOUTH_BAND)
+set spine   [expr {ceil($::env(SPINE_WIDTH) / 0.054 - 1e-6) * 0.054}]
+set channel $::env(CHANNEL)
+
+set column_height [expr {4 * $tile_height + 3 * $channel}]
+set core_width  [expr {2 * $tile_width + $spine}]
+set core_height [expr {ceil(($band + $column_height) / 0.27 - 1e-6) * 0.27}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ---- Tile placement --------------------------------------------------------
+# Banks 0 to 3 stand in the west column from south to north, mirrored so
+# that their pins face the spine; banks 4 to 7 stand in the east column from
+# north to south, so that bank b+1 is always beside bank b.
+set west_x $margin
+set east_x [expr {$margin + $tile_width + $spine}]
+set base_y [expr {$margin + $band}]
+dict for {bank inst} $tiles {
+    if {$bank < 4} {
+        set x $west_x
+        set row $bank
+        set orientation MY
+    } else {
+        set x $east_x
+        set row [expr {7 - $bank}]
+        set orientation R0
+    }
+    set y [expr {$base_y + $row * ($tile_height + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# ---- Rows and channels -----------------------------------------------------
+# Rows are cut under the tiles and across the channels between them, which
+# carry only wires; each channel also gets a placement blockage.
+proc cut_row {block row x1 x2} {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$x1 > $left} {
+        odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($x1 - $left) / $step}] $step
+    }
+    if {$x2 < $right} {
+        set start [expr {$left + (($x2 - $left + $step - 1) / $step) * $step}]
+        odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($right - $start) / $step}] $step
+    }
+}
+
+cut_rows -halo_width_x 0 -halo_width_y 0
+foreach column {{0 1 2 3} {7 6 5 4}} {
+    foreach lower [lrange $column 0 2] upper [lrange $column 1 3] {
+        set below [[dict get $tiles $lower] getBBox]
+        set above [[dict get $tiles $upper] getBBox]
+        odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] > [$below yMax] && [$box yMin] < [$above yMin]
+                && [$box xMax] > [$below xMin] && [$box xMin] < [$below xMax]} {
+                cut_row $block $row [$below xMin] [$below xMax]
+            }
+        }
+    }
+}
+
+# ---- Well taps -------------------------------------------------------------
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# ---- Pins ------------------------------------------------------------------
+# South edge, west to east: each load search beside its forward result, the
+# clock, reset and test ports in the middle, then the store drain and each
+# store search beside its violation result. Dispatch and the ROB enter from
+# the north over the spine, and the ring from the west inside the south band.
+# Pins alternate between two layers, and M5 pins keep clear of the M5
+# supply straps.
+set south {}
+foreach port {0 1 2} {
+    foreach bus {agu_load_valid agu_load_index agu_load_addr agu_load_mask agu_load_rob_tag fwd_valid fwd_hit fwd_retry fwd_data} {
+        lappend south $bus/$port/3
+    }
+}
+lappend south scan_in scan_out scan_en test_mode rst_n clk
+lappend south dc_store_valid dc_store_ready dc_store_addr dc_store_mask dc_store_data dc_miss_start dc_miss_done
+foreach port {0 1} {
+    foreach bus {agu_store_valid agu_store_index agu_store_addr agu_store_mask agu_store_data agu_store_rob_tag viol_valid viol_hit viol_rob_tag} {
+        lappend south $bus/$port/2
+    }
+}
+set north {disp_valid disp_store disp_rob_tag disp_ready disp_alloc_valid disp_alloc_index
+           rob_commit_loads rob_commit_stores rob_flush rob_flush_tag rob_flush_load_valid
+           rob_flush_load_index rob_flush_store_valid rob_flush_store_index}
+set west {ring_clk ring_rst_n ring_si ring_shift ring_capture ring_update ring_so}
+
+source flow/scripts/pins.tcl
+set ::pin_keep_clear [dict create M5 [list [expr {$margin + $::env(M5_STRAP_OFFSET) - $::env(M5_STRAP_WIDTH) / 2}] $::env(STRAP_PITCH) \
+    [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + 0.2}]]]
+set spine_x0 [expr {$margin + $tile_width}]
+place_pin_row [expand_pin_order $block $south] south $margin [expr {$die_width - $margin}] {M5 M7}
+place_pin_row [expand_pin_order $block $north] north $spine_x0 [expr {$spine_x0 + $spine}] {M5 M7}
+place_pin_row [expand_pin_order $block $west]  west  $margin [expr {$margin + $band}] {M4 M6}
+check_pin_order $block
+
+# ---- Record ----------------------------------------------------------------
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "%-22s %s" design $design]
+puts $report [format "%-22s %.3f x %.3f um" die $die_width $die_height]
+puts $report [format "%-22s %.3f x %.3f um" tile $tile_width $tile_height]
+puts $report [format "%-22s %.3f um" spine $spine]
+puts $report [format "%-22s %.3f um" south_band $band]
+set gap [expr {[[[dict get $tiles 1] getBBox] yMin] - [[[dict get $tiles 0] getBBox] yMax]}]
+puts $report [format "%-22s %.3f um" channel [um $gap]]
+dict for {bank inst} $tiles {
+    set box [$inst getBBox]
+    puts $report [format "%-22s %s at %.3f %.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+}
+close $report
+puts [exec cat $build/reports/floorplan.txt]
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,107 @@
+# ---------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitching, repair, legalization
+# ---------------------------------------------------------------------------
+source flow/scripts/open.tcl
+read_libraries slow
+open_design $build/4_scan.odb
+read_constraints func
+require_constrained
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ---- Cell and layer choice -------------------------------------------------
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+
+# ---- Global placement ------------------------------------------------------
+# The target density is the movable cells' share of the free core area plus
+# a margin, unless the level sets its own.
+set movable_area 0.0
+set fixed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        set fixed_area [expr {$fixed_area + $area}]
+    } else {
+        set movable_area [expr {$movable_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+if {$::env(PLACE_DENSITY) ne ""} {
+    set density $::env(PLACE_DENSITY)
+} else {
+    set density [expr {min(0.92, $movable_area / ($core_area - $fixed_area) + $::env(PLACE_DENSITY_ADDON))}]
+}
+global_placement -timing_driven -routability_driven -density $density
+
+# ---- Scan chains -----------------------------------------------------------
+source flow/scripts/stitch.tcl
+
+# ---- Port buffers ----------------------------------------------------------
+# buffer_ports passes over the inputs held by case analysis, so test_mode
+# gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set test_net [[$block findBTerm test_mode] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$test_net getName] \
+    -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+
+# ---- Constraints for repair ------------------------------------------------
+# The scan enable is left free in the flow, so that its tree is buffered and
+# the shift paths get hold repair. Its setup paths count only in shift mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# ---- Repair ----------------------------------------------------------------
+# Repair buffers long wires where they run, over a tile too; the legalizer
+# may move them 60 um, beyond half a tile's width, to reach a row beside it.
+set displacement {60 30}
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+require_supplies
+
+# ---- Reports ---------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $build/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_drv.txt
+
+set placed_area 0.0
+set count 0
+set flavour [dict create L 0 SL 0 R 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt] && [$master getType] eq "CORE"} {
+        dict incr flavour $vt
+        incr count
+    }
+}
+
+set report [open $build/reports/place_summary.txt w]
+puts $report [format "%-22s %s" design $design]
+puts $report [format "%-22s %.1f ps" setup_wns [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $report [format "%-22s %.1f ps" setup_tns [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $report [format "%-22s %.1f ps (ideal clocks)" hold_wns [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $report [format "%-22s %d" cells $count]
+puts $report [format "%-22s %.1f um2" area $placed_area]
+puts $report [format "%-22s %.2f %% (cells, taps and tiles over the core)" utilization [expr {100.0 * $placed_area / $core_area}]]
+foreach vt {L SL R} {
+    puts $report [format "%-22s %d (%.1f %%)" cells_$vt [dict get $flavour $vt] [expr {100.0 * [dict get $flavour $vt] / $count}]]
+}
+close $report
+puts [exec cat $build/reports/place_summary.txt]
+
+write_db $build/5_place.odb
+write_verilog $build/5_place.v

@@ -328,7 +328,8 @@ count exceeds ``overflow_threshold`` and no size is forced, a bank is added.
 When a bank is retiring, its retirement is cancelled and both wrap points move
 back to its end. Otherwise, when N is below 8, bank N is enabled and both wrap
 points move to its end. The count clears at each add and at the end of each
-update period. It holds while either tail is a lap ahead of its head after an
+update period, and stays clear for the three cycles after an add, in which the
+new wrap points have not yet reached ``disp_ready``. It holds while either tail is a lap ahead of its head after an
 add, so one overflow adds one bank.
 
 7.4 Forced size
@@ -415,10 +416,12 @@ asynchronous reset. The core logic enters reset at the second rising edge of
 logic follows ``ring_rst_n`` and ``ring_clk`` in the same way. The reset pin must
 stay low for at least three cycles of its clock.
 
-While the core logic is in reset, and from the first rising edge at which it
-is in reset, ``disp_ready``, ``fwd_valid``, ``viol_valid``, ``dc_store_valid``
-and ``disp_alloc_valid`` are low and the core accepts nothing. Inputs presented
-before the edge at which the core logic enters reset may still act. When it leaves reset, both queues are empty with head
+The registers take their reset values at the third rising edge of ``clk``
+after ``rst_n`` falls. From that edge until the core logic leaves reset,
+``disp_ready``, ``fwd_valid``, ``viol_valid``, ``dc_store_valid`` and
+``disp_alloc_valid`` are low and the core accepts nothing. Inputs presented
+before that edge may still act. ``ring_so`` follows ``ring_rst_n`` in the
+same way. When it leaves reset, both queues are empty with head
 and tail at position 0 in lap 0, N is 8, the wrap points are at the end of bank
 7, the counts are zero and the working configuration holds the reset values.
 ``disp_ready`` rises in the first cycle after the core logic leaves reset. The

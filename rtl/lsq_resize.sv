@@ -238,8 +238,20 @@ module lsq_resize
   // Stall count
   // -------------------------------------------------------------------------
 
+  // The new wrap points reach disp_ready three cycles after an add or a
+  // cancel, and requests refused in those cycles would count toward a
+  // second add, so the count stays clear until then.
+  logic [2:0] added_q;
+
   always_ff @(posedge clk) begin
-    if (reset || grow || cancel || decide_q)
+    if (reset)
+      added_q <= '0;
+    else
+      added_q <= {added_q[1:0], grow || cancel};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || grow || cancel || (|added_q) || decide_q)
       status_stall_count <= 16'd0;
     else if (stall && !(hold_q && lap_ahead) && status_stall_count != 16'hffff)
       status_stall_count <= status_stall_count + 16'd1;

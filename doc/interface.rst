@@ -370,27 +370,27 @@ configuration fields are copied into the shadow registers and sent to the core.
 The fields are listed below. Configuration fields are read back from the
 shadows. Status fields are written by the core and ignored by an update.
 
-==================  =======  =====  ======  ===========  ======================
-Field               Bits     Kind   Reset   Legal        Outside the range
-==================  =======  =====  ======  ===========  ======================
-sample_log2         3:0      cfg    4       0 to 8       taken as 8
-update_log2         8:4      cfg    10      s+1 to 16    taken as the nearest
-                                                         legal value
-overflow_threshold  24:9     cfg    64      1 to 65535   0 is taken as 1
-force_size          28:25    cfg    0       0 to 8       above 8 taken as 8
-margin              36:29    cfg    4       0 to 255     none
-live_banks          40:37    status 8       1 to 8
-retiring            41       status 0
-load_average        49:42    status 0
-store_average       57:50    status 0
-stall_count         73:58    status 0              saturates at 65535
-miss_count          81:74    status 0
-resize_events       97:82    status 0              counts adds, cancels and
-                                                   disables, modulo 65536
-applied             101:98   status 0              configuration transfers
-                                                   applied by the core,
-                                                   modulo 16
-==================  =======  =====  ======  ===========  ======================
+==================  =======  ======  ======  ===========  ======================
+Field               Bits     Kind    Reset   Legal        Outside the range
+==================  =======  ======  ======  ===========  ======================
+sample_log2         3:0      cfg     4       0 to 8       taken as 8
+update_log2         8:4      cfg     10      s+1 to 16    taken as the nearest
+                                                          legal value
+overflow_threshold  24:9     cfg     64      1 to 65535   0 is taken as 1
+force_size          28:25    cfg     0       0 to 8       above 8 taken as 8
+margin              36:29    cfg     4       0 to 255     none
+live_banks          40:37    status  8       1 to 8
+retiring            41       status  0
+load_average        49:42    status  0
+store_average       57:50    status  0
+stall_count         73:58    status  0                    saturates at 65535
+miss_count          81:74    status  0
+resize_events       97:82    status  0                    counts adds, cancels and
+                                                          disables, modulo 65536
+applied             101:98   status  0                    configuration transfers
+                                                          applied by the core,
+                                                          modulo 16
+==================  =======  ======  ======  ===========  ======================
 
 In the table, s is the value of sample_log2 after its own correction.
 

@@ -217,7 +217,10 @@ Resize controller             spine  sampling, stall count, misses, live mask   
 Configuration ring            spine  ring register, shadows, crossings             1,800
 ============================  =====  ============================================  ======
 
-The tile comes to about 22,000 cells. The spine comes to about 13,500, above
+The first syntheses measured 21,783 cells for the tile (run tile-synth-vt,
+mapping B) and 15,450 for the spine's own logic (run top-synth-flat), against
+these estimates. The planned figures were the tile at about 22,000 cells and the
+spine at about 13,500, above
 the 12,000 first estimated for it, because that figure left out the port
 registers and broadcast buffers. The cell limits are 44,000 for the tile and
 24,000 for the spine's own cells, twice the first estimates, and serve as
@@ -264,6 +267,9 @@ the laps differ. The pointers follow these rules:
 * The head never wraps while it is in the tail's lap, and it advances only up to
   the tail. It wraps only when the tail is a lap ahead, and then only at the
   recorded head wrap point.
+* When the tail wraps while the queue is empty, the head, and for stores the
+  commit and drain positions, wrap with it. Otherwise the head would be left at
+  a position it can never advance from.
 
 The head does not use the tail's wrap point. A retirement may move that point
 below entries that the tail has already allocated, and the head must still
@@ -449,10 +455,11 @@ seen.
 11. Resets
 ==========
 
-Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are asserted
-asynchronously and released through a two-flop synchronizer in their own
-domain, and the logic behind them uses the synchronized reset synchronously,
-because no ASAP7 scan flip-flop has an asynchronous reset. The core reset
+Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` may change at any
+time and pass a two-flop synchronizer in their own domain in both directions,
+and the logic behind them uses the synchronized reset synchronously, because no
+ASAP7 scan flip-flop has an asynchronous reset. Registers therefore take their
+reset values at the third rising edge of their clock after the pin falls. The core reset
 reaches each tile on a registered tile input, one cycle behind the spine. An
 allocation takes two cycles to reach the tile entries, so none can arrive
 before the tile has left reset. The bank clock gates are open during reset
@@ -494,8 +501,12 @@ need about 2,550 um². The estimate counts about 2,750 scan flops at 0.36 um²
 area is about 45 um by 91 um. Rounded up to whole rows (0.27 um) and sites
 (0.054 um), at exactly 2:1 and with its height on the 5.4 um power grid, the
 first outline is 45.9 um by 91.8 um. That is 850 sites by 340 rows, 17 grid
-pitches high, and 4,214 um² or about 60.5% at the estimated cell area. These
-figures are estimates, and the final outline is set from the first synthesis.
+pitches high, and 4,214 um² or about 60.5% at the estimated cell area.
+
+The first synthesis gave 2,906.6 um² of cells, so the outline is set to a die of
+49.14 um by 98.28 um with a core of 48.06 um by 97.20 um (run tile-place). The
+utilization target is held as synthesized cell area over core area, 62.2%.
+Scan swap, taps and repair bring the placed cells to 68.1% of the core.
 
 The pins are on the west long edge, on M4 and M6. They are ordered by
 interface, so that each search bus enters beside its compare rows and each
@@ -604,7 +615,12 @@ interface messages against the entry states and one of the search pipeline with
 commit, flush and resize, cycle by cycle. Both are described, with what they
 leave out, in *Okavango-LSQ protocol models*. Their findings, and the decisions
 their writing required, are folded into sections 7 and 8 of this specification,
-and each counterexample becomes a bench test.
+and each counterexample is replayed by a bench test. Besides confirming the three
+rule changes of section 7, the pipeline model found two faults in the rules as
+first written: a tail wrapping an empty queue left the head behind (now the head
+wraps with it, section 7.2), and a bank gated as soon as the pointers allowed
+lost an allocation write still in flight (now the gate closes only after every
+write presented up to the disable decision has acted, section 8.6).
 
 16. RTL freeze
 ==============

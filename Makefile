@@ -12,7 +12,7 @@ LEVELS       := lsq_tile lsq_top
 STAGES       := synth floorplan pdn scan place abstract
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check clean))
 
-.PHONY: all tile top check check-bad-input $(STAGES) $(LEVEL_TARGETS)
+.PHONY: all tile top check check-bad-input ci model checks picture $(STAGES) $(LEVEL_TARGETS)
 
 ifeq ($(LEVEL),)
 
@@ -33,6 +33,35 @@ synth floorplan pdn scan place check:
 
 abstract check-bad-input:
 	$(MAKE) LEVEL=lsq_tile $@
+
+# Back end of the tile
+cts route final gds:
+	$(MAKE) LEVEL=lsq_tile $@
+
+# Checks of every landing
+ci:
+	bash scripts/ci.sh
+
+# Layout pictures of the placed levels for runs/
+picture:
+	for level in lsq_tile lsq_top; do \
+	  PICTURE_DB=build/$$level/5_place.odb PICTURE_BOXES=build/$$level/boxes.txt \
+	    openroad -exit -no_splash scripts/layout_dump.tcl && \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py build/$$level/boxes.txt runs/$${level}_place.png 600 || exit 1; \
+	done
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model all
+
+# Own checks of the placed levels
+checks: tile top
+	python3 scripts/scan_sim.py lsq_tile
+	python3 scripts/scan_sim.py lsq_top
+	python3 scripts/xcheck.py lsq_tile
+	python3 scripts/xcheck.py lsq_top
+	python3 scripts/vt_share.py
+	bash tests/cases/check_scripts.sh
 
 $(LEVEL_TARGETS):
 	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
@@ -106,7 +135,7 @@ TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB
 endif
 
 # ---- Stages ----------------------------------------------------------------
-.PHONY: tile-views run-script
+.PHONY: tile-views run-script cts route final gds
 
 synth:
 	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
@@ -158,6 +187,37 @@ abstract: place
 	  --vars $(KIT_VARS) --fail-on "[ERROR" \
 	  -- bash -c 'for corner in slow typical fast; do \
 	       VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/scripts/abstract.tcl || exit 1; done'
+
+# ---- Back end --------------------------------------------------------------
+# The views for the top are still written from the placed database.
+CTS_VARS     := $(KIT_VARS) DONT_USE_CELLS MAX_ROUTING_LAYER
+STREAM_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+cts: place
+	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/6_cts.stamp \
+	  --log $(BUILD)/logs/6_cts.log \
+	  --inputs $(BUILD)/5_place.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/cts.tcl \
+	  --outputs $(BUILD)/6_cts.odb --vars $(CTS_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/scripts/cts.tcl
+	@cat $(BUILD)/reports/cts_summary.txt
+
+route: cts
+	@$(STAGE) --name $(LEVEL)/route --stamp $(BUILD)/7_route.stamp \
+	  --log $(BUILD)/logs/7_route.log \
+	  --inputs $(BUILD)/6_cts.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/route.tcl \
+	  --outputs $(BUILD)/7_route.odb --vars $(CTS_VARS) --fail-on $(LOG_FAIL) \
+	  -- $(OPENROAD_RUN) flow/scripts/route.tcl
+
+final: route
+	@$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/6_final.stamp \
+	  --log $(BUILD)/logs/6_final.log \
+	  --inputs $(BUILD)/7_route.odb $(CONSTRAINTS) $(COMMON_TCL) \
+	           flow/scripts/final.tcl flow/scripts/stream.py \
+	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.gds --vars $(KIT_VARS) --fail-on $(LOG_FAIL) \
+	  -- bash -c '$(OPENROAD_RUN) flow/scripts/final.tcl && $(STREAM_PYTHON) flow/scripts/stream.py'
+	@cat $(BUILD)/reports/final_summary.txt
+
+gds: final
 
 # The tile's own settings must not inherit the top's exported ones
 tile-views:

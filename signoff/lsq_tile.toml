@@ -32,10 +32,16 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
 
 [power]
 workload = "test=virus"

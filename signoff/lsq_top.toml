@@ -25,6 +25,12 @@ lef  = "build/lsq_tile/views/lsq_tile.lef"
 gds  = "build/lsq_tile/6_final.gds"
 lib  = { slow = "build/lsq_tile/views/lsq_tile_SS.lib", typical = "build/lsq_tile/views/lsq_tile_TT.lib", fast = "build/lsq_tile/views/lsq_tile_FF.lib" }
 
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the flow after synthesis"
+
 [power]
 workload = "test=virus"
 mode     = "func"

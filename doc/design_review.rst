@@ -15,13 +15,16 @@ in the design and the test or run that covers it. Sections named in the table
 are those of the Okavango-LSQ specification unless the Okavango-LSQ interface
 specification is named. Bench runs are named by their plusarg. The pipeline
 model is model/lsq_pipeline.m and the message model is model/lsq_messages.m,
-both Murphi. Flow runs are named by the run that gives the figure. A run marked
-planned has not yet been made.
+both Murphi. Flow runs are named by the run that gives the figure. Passed means
+that the bench runs named passed in ``signoff run --only lock,design,bench,mutants``
+at the commit that last changed this table and that ``make model`` passed, and
+done that the flow run named has measured the figure. A run marked planned has
+not yet been made.
 
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | Finding | Severity | Failing case                                 | Fix                                    | Covered by           | Status  |
 +=========+==========+==============================================+========================================+======================+=========+
-| O1      | high     | An add breaks the head's wrap. Seven store   | Head and tail carry lap bits. The tail | pipeline model,      | planned |
+| O1      | high     | An add breaks the head's wrap. Seven store   | Head and tail carry lap bits. The tail | pipeline model,      | passed  |
 |         |          | banks, the tail last wrapped at 56, head 20  | wraps only when the head is in its     | ``test=resize``      |         |
 |         |          | and tail 50 in one lap. Bank 7 is added, the | lap. The head wraps only when the tail |                      |         |
 |         |          | tail fills 50 to 59, the head wraps at the   | is a lap ahead, at the point recorded  |                      |         |
@@ -31,20 +34,20 @@ planned has not yet been made.
 |         |          | retire moves the tail's wrap point to 84,    |                                        |                      |         |
 |         |          | and the tail wraps onto live entry 0.        |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| L2      | high     | A retire while the head still has to wrap.   | As O1. A tail a lap ahead advances     | pipeline model,      | planned |
+| L2      | high     | A retire while the head still has to wrap.   | As O1. A tail a lap ahead advances     | pipeline model,      | passed  |
 |         |          | Head 88 in lap 0 and tail 30 in lap 1, the   | only while it is below both the head   | ``test=resize``      |         |
 |         |          | retire sets the tail's wrap point to 84, and | and its wrap point, and the queue is   |                      |         |
 |         |          | the tail reaches 84 and wraps onto live      | otherwise full (section 7.2).          |                      |         |
 |         |          | entry 0.                                     |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| L3      | high     | A flush undoes a wrap after an add. Four     | As O1. The flush restores the tail's   | pipeline model,      | planned |
+| L3      | high     | A flush undoes a wrap after an add. Four     | As O1. The flush restores the tail's   | pipeline model,      | passed  |
 |         |          | banks, head 20, the tail wraps at 48 and     | lap, so head and tail are in one lap   | ``test=flush``       |         |
 |         |          | fills 0 to 19. Bank 4 is added, the flush    | again and the head does not wrap until |                      |         |
 |         |          | returns the tail to 44, new loads fill 44 to | the tail wraps anew (section 7.3).     |                      |         |
 |         |          | 59, and the head wraps at 48 onto empty      |                                        |                      |         |
 |         |          | entry 0.                                     |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| O3      | high     | A tail restored by index alone cannot tell   | Dispatch receives, and a flush         | pipeline model,      | planned |
+| O3      | high     | A tail restored by index alone cannot tell   | Dispatch receives, and a flush         | pipeline model,      | passed  |
 |         |          | all squashed from none squashed. Two live    | restores, the tail's index with its    | ``test=flush``       |         |
 |         |          | banks, 24 loads fill the queue behind a      | lap bit (interface specification,      |                      |         |
 |         |          | branch, head and tail both at 5. The branch  | sections 3 and 6).                     |                      |         |
@@ -52,22 +55,22 @@ planned has not yet been made.
 |         |          | tail, the queue still counts 24 loads and    |                                        |                      |         |
 |         |          | dispatch stalls for ever.                    |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| O4      | medium   | The stall count keeps adding banks. OT is 4, | The count clears at each add and at    | ``test=stall``       | planned |
+| O4      | medium   | The stall count keeps adding banks. OT is 4, | The count clears at each add and at    | ``test=stall``       | passed  |
 |         |          | four banks, the queue full and wrapped. Bank | each update period, and after an add   |                      |         |
 |         |          | 4 is added at stall 5 but is out of the      | it holds while either tail is a lap    |                      |         |
 |         |          | tail's reach, and stalls 6 to 8 add banks 5  | ahead, so one overflow adds one bank   |                      |         |
 |         |          | to 7.                                        | (section 8.3).                         |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| L4      | medium   | The same fault as O4.                        | As O4.                                 | ``test=stall``       | planned |
+| L4      | medium   | The same fault as O4.                        | As O4.                                 | ``test=stall``       | passed  |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| O5      | medium   | Nothing stops retirement of the last bank.   | A retirement needs N above one, so the | ``test=resize``,     | planned |
+| O5      | medium   | Nothing stops retirement of the last bank.   | A retirement needs N above one, so the | ``test=resize``,     | passed  |
 |         |          | On an idle core both averages are 0, bank 0  | size never goes below one bank         | ``test=ring``        |         |
 |         |          | retires and N is 0, so dispatch waits for OT | (section 8.2). Each ring field has a   |                      |         |
 |         |          | stalls, or for ever when OT is at least UP.  | legal range and a defined effect of a  |                      |         |
 |         |          |                                              | write outside it (interface            |                      |         |
 |         |          |                                              | specification, section 8.1).           |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| O2      | high     | Committed stores outlive their ROB tags.     | A committed store is older than every  | pipeline model,      | planned |
+| O2      | high     | Committed stores outlive their ROB tags.     | A committed store is older than every  | pipeline model,      | passed  |
 |         |          | Store (0,10) commits and waits for its       | search and is never squashed. Tags     | ``test=forward``     |         |
 |         |          | D-cache acknowledgement. The ROB reuses      | only qualify a match, and both picks   |                      |         |
 |         |          | index 10 and then 12 with wrap 1, and load   | order by queue position (section 3).   |                      |         |
@@ -75,10 +78,10 @@ planned has not yet been made.
 |         |          | younger and misses its data. A flush with    |                                        |                      |         |
 |         |          | tag (1,12) squashes the committed store.     |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| L1      | high     | The same fault as O2.                        | As O2.                                 | pipeline model,      | planned |
+| L1      | high     | The same fault as O2.                        | As O2.                                 | pipeline model,      | passed  |
 |         |          |                                              |                                        | ``test=forward``     |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| L5      | medium   | The configuration update toggle makes a      | Four-phase request and acknowledgement | ``test=core_reset``, | planned |
+| L5      | medium   | The configuration update toggle makes a      | Four-phase request and acknowledgement | ``test=core_reset``, | passed  |
 |         |          | reset of one domain alone depend on history. | in both directions, each side idle in  | ``test=ring_reset``  |         |
 |         |          | A ring reset alone, after an odd number of   | its own reset. A ring reset alone      |                      |         |
 |         |          | writes, pushes the reset defaults into the   | leaves the core's configuration        |                      |         |
@@ -86,7 +89,7 @@ planned has not yet been made.
 |         |          |                                              | with one transfer of the ring's        |                      |         |
 |         |          |                                              | shadows (section 11).                  |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| B1      | high     | The tile at 42 by 84 um and 62% holds 2,187  | First outline 45.9 by 91.8 um on whole | first synthesis,     | planned |
+| B1      | high     | The tile at 42 by 84 um and 62% holds 2,187  | First outline 45.9 by 91.8 um on whole | first synthesis,     | done    |
 |         |          | um² of cells, but 2,750 scan flops and       | sites and rows, set finally from the   | tile placement       |         |
 |         |          | 19,000 other cells need about 2,540 um².     | first synthesis (section 12.1).        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
@@ -107,12 +110,12 @@ planned has not yet been made.
 |         |          | about 2.9 um, about 2.0% of drop on the top  |                                        |                      |         |
 |         |          | alone.                                       |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| B5      | low      | The spine's unit estimates leave out about   | A unit row for port registers and      | first synthesis      | planned |
+| B5      | low      | The spine's unit estimates leave out about   | A unit row for port registers and      | first synthesis      | done    |
 |         |          | 900 port registers and the broadcast         | broadcast buffers. The first synthesis |                      |         |
 |         |          | buffers, so the spine is nearer 13,500 cells | decides, and the limit stays at twice  |                      |         |
 |         |          | than 12,000.                                 | 12,000 (section 6).                    |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| R1      | high     | The head skips live entries of a retiring    | The head never wraps in the tail's lap | pipeline model,      | planned |
+| R1      | high     | The head skips live entries of a retiring    | The head never wraps in the tail's lap | pipeline model,      | passed  |
 |         |          | bank. Eight live banks, load head 80 and     | and advances only up to the tail. It   | ``test=resize``      |         |
 |         |          | tail 90 in one lap. Bank 7 starts to retire  | wraps only when the tail is a lap      |                      |         |
 |         |          | and the tail's wrap point moves to 84. With  | ahead, at the recorded point (section  |                      |         |
@@ -121,7 +124,7 @@ planned has not yet been made.
 |         |          | commits free entries 0 to 5, loads 84 to 89  |                                        |                      |         |
 |         |          | stay valid, and bank 7 never drains.         |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| R2      | high     | A flush whose oldest squashed op owns no     | Each flush carries, for loads and for  | message model,       | planned |
+| R2      | high     | A flush whose oldest squashed op owns no     | Each flush carries, for loads and for  | message model,       | passed  |
 |         |          | entry of one queue. Load tail 30 and store   | stores separately, a valid bit and the | ``test=flush``       |         |
 |         |          | tail 40, and the ROB flushes from a load at  | lap and index of the oldest squashed   |                      |         |
 |         |          | load index 25 with no younger store.         | entry. A queue whose bit is clear      |                      |         |
@@ -130,7 +133,7 @@ planned has not yet been made.
 |         |          | to 25, and new stores overwrite live older   |                                        |                      |         |
 |         |          | stores 25 to 39.                             |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| R3      | high     | An add during a retirement reopens a bank    | An add while a bank is retiring        | pipeline model,      | planned |
+| R3      | high     | An add during a retirement reopens a bank    | An add while a bank is retiring        | pipeline model,      | passed  |
 |         |          | due to be disabled. Five live banks, bank 4  | cancels the retirement and moves both  | ``test=resize``      |         |
 |         |          | retiring and the load wrap point at 48. The  | wrap points back to that bank's end,   |                      |         |
 |         |          | stall count passes OT, the add enables bank  | enabling no other bank (section 8.3).  |                      |         |

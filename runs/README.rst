@@ -1,0 +1,29 @@
+=================
+Okavango-LSQ runs
+=================
+
+Each run that decided something is listed below with the stage it reached and
+its figures. Timing is at SS (0.63 V, 100 C) with 5% derates and 35 ps setup
+uncertainty, on placement parasitics with ideal clocks, until a clock tree is
+built. Hold is at SS with ideal clocks at placement. Overflow and DRC count are
+those of global and detailed routing, which no run below has reached yet. Each
+run has a record of the same name in this folder.
+
+===========================  ===========  =========  =========  ========  ========  =====  ====================
+Run                          Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Area (um2)
+===========================  ===========  =========  =========  ========  ========  =====  ====================
+tile-synth-vt A              place        +23.3      0          +12.4     not run   --     3,118.8 cells
+tile-synth-vt B              place        +28.0      0          +13.0     not run   --     3,123.7 cells, taps
+tile-place-scan-enable       place        +25.3      0          +13.2     not run   --     3,173.0
+tile-place                   abstract     +19.8      0          +13.1     not run   --     3,179.6 (die 4,829.5)
+lq-per-bank                  synth        --         --         --        --        --     2,906.6 at 12
+top-synth-blackbox           floorplan    --         --         --        --        --     --
+top-pdn-mesh                 pdn          --         --         --        --        --     --
+top-synth-flat               place        --         --         --        --        --     --
+top-place-rows               place        --         --         --        --        --     --
+top-place                    place        -116.6     -753.8     +11.4     not run   --     41,102 (64.7% core)
+top-place-control-fix        place        +0.8       0          +5.6      not run   --     41,300 (65.0% core)
+===========================  ===========  =========  =========  ========  ========  =====  ====================
+
+The rows without figures stopped before timing, at the error that their
+record gives, and were rerun after the fix.

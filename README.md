@@ -14,7 +14,33 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-STATUS_TABLE
+The design is not signed off. Both levels are synthesized at full size and
+placed, the top on views of the placed tile; clock trees, routing, GDS and the
+full `signoff` run are not done yet. The RTL is not frozen. Figures below come
+from the runs named, on the commits given in their records under `runs/`; the
+bench figures come from `signoff run signoff/lsq_top.toml --only
+lock,design,bench,mutants` at commit f889368.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +19.8 ps, top +0.8 ps at placement (ideal clocks) | tile-place, top-place-control-fix | open: no clock tree or routing |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | not run (SS hold at placement +13.1 ps tile, +5.6 ps top) | | open |
+| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossing paths +323.8 ps worst at placement | top-place-control-fix | open |
+| Scan shift | 10 ns, both clocks | chains stitched (tile 1,393 and 1,394 flops; spine 881, 881 and 250); shift timing not run | tile-place, top-place | open |
+| Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
+| Forward latency | at most 4 cycles | 4 cycles | bench | met |
+| SLVT share | at most 25% of cells | tile 0.0%, spine 0.2% | tile-place, top-place-control-fix | met at placement |
+| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 68.1% placed | tile-place | met as synthesized utilization |
+| Tile cells | about 22,000 (ceiling 44,000) | 21,783 synthesized, 22,433 placed | tile-place | met |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,450 synthesized, 20,089 placed | top-synth-flat, top-place-control-fix | within the ceiling |
+| Channels between tiles | at most 10 um | 5.016 um, no cells | top-place | met |
+| Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-place | met |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | set in the flow; not routed | | open |
+| Static IR drop | at most 3% at 1.25 x virus power | not run | | open |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench and mutants | bench | open |
+
+Mutants leave four survivors (two of the 30 drawn over all modules and two of
+the 20 in control logic), within the bars; each needs a better test.
 
 ## Documents
 

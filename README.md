@@ -19,7 +19,7 @@ placed, the top on views of the placed tile; clock trees, routing, GDS and the
 full `signoff` run are not done yet. The RTL is not frozen. Figures below come
 from the runs named, on the commits given in their records under `runs/`; the
 bench figures come from `signoff run signoff/lsq_top.toml --only
-lock,design,bench,mutants` at commit f889368.
+lock,design,bench,mutants` at the commit that added the last bench tests.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,8 +39,10 @@ lock,design,bench,mutants` at commit f889368.
 | Static IR drop | at most 3% at 1.25 x virus power | not run | | open |
 | Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench and mutants | bench | open |
 
-Mutants leave four survivors (two of the 30 drawn over all modules and two of
-the 20 in control logic), within the bars; each needs a better test.
+Mutants are caught 30 of 30 over all modules and 19 of 20 in control logic.
+The survivor (u_ring.config_launch stuck at 1) changes the ring's held copy of
+the configuration only at instants when the core cannot read it at 850 and
+200 MHz, so no bench run at the specified clocks can show it.
 
 ## Documents
 

@@ -19,7 +19,7 @@ placed, the top on views of the placed tile; clock trees, routing, GDS and the
 full `signoff` run are not done yet. The RTL is not frozen. Figures below come
 from the runs named, on the commits given in their records under `runs/`; the
 bench figures come from `signoff run signoff/lsq_top.toml --only
-lock,design,bench,mutants` at the commit that added the last bench tests.
+lock,design,bench,mutants` on the bench of commit 9d67185.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|

@@ -28,7 +28,7 @@ step() {
 
 # ---- Flow of the tile, in the background -----------------------------------
 # The tile is taken through placement while the bench and mutants run.
-(make lsq_tile-place lsq_tile-check check-bad-input NUM_CORES=6 > "$logs/tile_flow.log" 2>&1
+(make lsq_tile-place lsq_tile-check check-bad-input NUM_CORES=6 > "$logs/tile_flow_run.log" 2>&1
  echo $? > "$logs/tile_flow.status") &
 tile_flow=$!
 
@@ -44,7 +44,9 @@ step top_early   signoff run signoff/lsq_top.toml --early build/lsq_top/1_synth.
 wait $tile_flow
 step tile_flow   test "$(cat "$logs/tile_flow.status")" = 0
 if [ "$(cat "$logs/tile_flow.status")" != 0 ]; then
-    tail -n 25 "$logs/tile_flow.log" | sed 's/^/      /'
+    tail -n 25 "$logs/tile_flow_run.log" | sed 's/^/      /'
+else
+    grep -E "setup_wns|setup_tns|^cells|utilization|CHECK" "$logs/tile_flow_run.log" | sed 's/^/      /'
 fi
 step tile_early  signoff run signoff/lsq_tile.toml --early build/lsq_tile/5_place.odb
 

@@ -33,7 +33,7 @@ step() {
 tile_flow=$!
 
 # ---- Function ---------------------------------------------------------------
-step bench       signoff run signoff/lsq_top.toml --only lock,design,bench,mutants
+step bench       signoff run signoff/lsq_top.toml --only lock,design,bench,mutants,coverage
 step checks      bash tests/cases/check_scripts.sh
 
 # ---- Top netlist and its constraints ----------------------------------------

@@ -37,7 +37,9 @@ lock,design,bench,mutants` on the bench of commit 9d67185.
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-place | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | set in the flow; not routed | | open |
 | Static IR drop | at most 3% at 1.25 x virus power | not run | | open |
-| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench and mutants | bench | open |
+| Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage | met |
+| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops shift, 14 control bits known after reset | own scripts on tile-place | met on the tile |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench, mutants and coverage | bench | open |
 
 Mutants are caught 30 of 30 over all modules and 19 of 20 in control logic.
 The survivor (u_ring.config_launch stuck at 1) changes the ring's held copy of
@@ -60,7 +62,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/lsq_top.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/lsq_top.toml --only lock,design,bench,mutants,coverage`, the
 own check scripts against their bad inputs, the tile's flow through placement
 with its floorplan and scan check, and `signoff run --early` on both levels.
 

@@ -42,3 +42,19 @@ Area (cells, taps, tiles)  41,102.1 um2    41,300.2 um2
 The spine grew by 1,751 placed cells. The fifth drain entry accounts for about
 117 flops and their muxes; the rest was not broken down. Clock tree, routing,
 the fast corner and shift mode were not run on the top.
+
+A later look at the paths out of the tiles found them unsound. On this
+database the tile's output pins arrive at -2,562.74 ps in the top's timing::
+
+    0.00    0.00 ^ u_tile4/clk (lsq_tile)
+    -2562.74 -2562.74 ^ u_tile4/fwd_data[13] (lsq_tile)
+    ...
+    3223.46   slack (MET)   (u_tile4/fwd_data[13] to u_search.fwd_data[13]$_SDFF_PN0_)
+
+The tile's SS view gives about 117 to 130 ps of clock-to-output for that pin
+at this load, so the negative arrival comes from how the view is read at the
+top with ideal clocks, and was not traced further. Slack on paths from the
+tiles to the spine is therefore not valid in either run, and the cross-bank
+pick (finding B2 of the review) is not yet shown to fit. With the view's own
+clock-to-output added, that path would keep about +540 ps, an estimate that no
+run supports. Flat timing of both netlists, which is planned, will settle it.

@@ -52,8 +52,11 @@ database the tile's output pins arrive at -2,562.74 ps in the top's timing::
     3223.46   slack (MET)   (u_tile4/fwd_data[13] to u_search.fwd_data[13]$_SDFF_PN0_)
 
 The tile's SS view gives about 117 to 130 ps of clock-to-output for that pin
-at this load, so the negative arrival comes from how the view is read at the
-top with ideal clocks, and was not traced further. Slack on paths from the
+at this load, but its clock pin carries the placed tile's clock path as a
+``max_clock_tree_path`` of 2,702 ps, because the view was written from the
+placed tile, whose clock net drives its 2,787 flops and clock gates with no
+tree yet. The top, timed with ideal clocks, takes that latency off the
+output arcs. The views must be written from a tile with its clock tree. Slack on paths from the
 tiles to the spine is therefore not valid in either run, and the cross-bank
 pick (finding B2 of the review) is not yet shown to fit. With the view's own
 clock-to-output added, that path would keep about +540 ps, an estimate that no

@@ -23,6 +23,7 @@ top-synth-flat               place        --         --         --        --    
 top-place-rows               place        --         --         --        --        --     --
 top-place                    place        -116.6     -753.8     +11.4     not run   --     41,102 (64.7% core)
 top-place-control-fix        place        +0.8       0          +5.6      not run   --     41,300 (65.0% core)
+top-tile-view-cts            place        -125.2     -17,426    --        not run   --     41,300 (65.0% core)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

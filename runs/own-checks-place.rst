@@ -27,5 +27,17 @@ out::
 
 Coverage was measured by ``signoff run signoff/lsq_top.toml --only coverage``
 on the bench of commit 9d67185: 100% of lines and 100% of branches, with no
-exclusion. The top's scan shift and reset simulations were started on the
-placed top and are recorded separately when they finish.
+exclusion.
+
+On the placed top of run top-place-control-fix, with the placed tile's
+netlist in each tile instance, the scan shift simulation passed through all
+seven chains, the column chains through four tiles each::
+
+    chain 0  length 5572 true  shifted 5572 true
+    chain 2  length 5572 true  shifted 5572 true
+    chain 4  length 939 inverting  shifted 939 inverting
+    chain 6  length 249 inverting  shifted 249 inverting
+    scan_sim lsq_top: PASS 7 chains of 5572 5576 5572 5576 939 940 249 flops, 5640 shift cycles, 288 s
+    xcheck lsq_top: PASS 9 control outputs (20 bits, 20 unknown at the start) known in all 40 cycles after reset, 72 s
+
+Both clocks ran in phase from one shift clock in that simulation.

@@ -38,7 +38,7 @@ lock,design,bench,mutants` on the bench of commit 9d67185.
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | set in the flow; not routed | | open |
 | Static IR drop | at most 3% at 1.25 x virus power | not run | | open |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage | met |
-| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops shift, 14 control bits known after reset | own scripts on tile-place | met on the tile |
+| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains, 5,572 to 5,576 flops through each column and 939, 940 and 249 in the spine; every control bit known after reset at both levels | own-checks-place | met at placement |
 | Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench, mutants and coverage | bench | open |
 
 Mutants are caught 30 of 30 over all modules and 19 of 20 in control logic.

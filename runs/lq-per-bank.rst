@@ -13,7 +13,7 @@ LQ_PER_BANK    Store entries   Synthesized cells  Cell area (um2)
 13             8               21,978            2,970.3
 =============  ==============  ================  ==================
 
-At 12 the tile places at 22,433 cells (``tile-place.rst``), and the block at
+At 12 the tile places at 22,433 cells (run tile-place), and the block at
 8 x 22,433 + 18,338 = 197,802 placed cells against the specification's
 estimate of about 188,000 placed instances. The estimate of about 22,000
 cells a tile is a placed figure, so any value above 12 moves the block

@@ -24,6 +24,6 @@ Placed cells                           22,197       22,404
 Placement stage time                   284 s        331 s
 =====================================  ===========  ===========
 
-Both columns are run B of ``tile-synth-vt.rst``, placed with the earlier and
+Both columns are run B of run tile-synth-vt, placed with the earlier and
 the present ``flow/scripts/place.tcl``; the second run also had the M6 pins
 moved clear of the supply straps. Shift-mode timing was not run.

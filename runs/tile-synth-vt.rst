@@ -37,7 +37,7 @@ SLVT share at placement    29.2%           0.0%
 =========================  ==============  ==============
 
 Run A's placement used an earlier scan-enable setting (the tree unbuffered,
-see ``tile-place-scan-enable.rst``) and an earlier copy of ``lsq_tile.sv``.
+see run tile-place-scan-enable) and an earlier copy of ``lsq_tile.sv``.
 ``repair_timing -recover_power 100`` on run A's database brought its share
 to 20.3% at a WNS of +11.7 ps; it was not kept, since run B needs no
 recovery. Hold, clock tree and routing were not run.

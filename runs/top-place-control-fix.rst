@@ -1,7 +1,7 @@
 Top placement after the control timing fix
 ==========================================
 
-The first top placement (``top-place.rst``) missed the placement target of
+The first top placement (run top-place) missed the placement target of
 -59 ps on 15 endpoints, every one reached from ``dc_store_ready`` or
 ``rob_flush`` through the control unit::
 

@@ -34,4 +34,4 @@ Outcome                        DPL-0036        DPL-0033        placed
 
 Run 2 passed the window in microns where sites were meant, which is why it
 reads 1000 x 200 um; run 3 uses the present value. Its figures are in
-``top-place.rst``.
+run top-place.

@@ -2,7 +2,7 @@ Top placement, first full run
 =============================
 
 The top was taken from RTL to placement with ``make LEVEL=lsq_top place``,
-on views of the placed tile (``tile-place.rst``). The floorplan check passed
+on views of the placed tile (run tile-place). The floorplan check passed
 on the placed database::
 
     pass  tile_orientation           banks 0-3 MY west, 4-7 R0 east, pins toward the spine

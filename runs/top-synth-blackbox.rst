@@ -24,6 +24,6 @@ Spine flops                2,020             2,020
 Tile instances             8                 8
 =========================  ================  ================
 
-The synthesis figures are from LVT-only mapping (see ``tile-synth-vt.rst``)
+The synthesis figures are from LVT-only mapping (see run tile-synth-vt)
 on the RTL of the first full top, with a file list that named every module;
 the spine is 1.5 times the planned 12,000 cells.

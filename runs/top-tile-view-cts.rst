@@ -3,7 +3,7 @@ Top timing on a tile view with its clock tree
 
 The tile views of run tile-place were written from the placed tile, whose
 clock had no tree, and carried a 2,702 ps clock path that made the tile
-outputs arrive at -2,562 ps at the top (``top-place-control-fix.rst``). A slow
+outputs arrive at -2,562 ps at the top (run top-place-control-fix). A slow
 view was therefore written from the tile after clock tree synthesis
 (``build/lsq_tile/6_cts.odb``, propagated clocks, placement parasitics) and
 the placed top of run top-place-control-fix was timed again with it, with no

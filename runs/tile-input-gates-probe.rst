@@ -1,0 +1,28 @@
+Tile input gates replaced by hold muxes, a probe
+================================================
+
+After the tile's clock tree, the gating checks of its five search-port clock
+gates miss, because their enables follow the tile inputs ``load_valid`` and
+``store_valid``, which arrive 941 ps into the cycle under the tile budget
+(run tile-cts-route)::
+
+    g_load_input[1].u_gate/u_icg/ENA   WNS -105.2 ps before repair
+
+As in the spine's S0 registers, the gates were replaced by hold muxes on the
+bank clock in a copy of commit 9d67185, and ``signoff run
+signoff/lsq_top.toml --only lock,design,bench,mutants,coverage`` was run on
+that copy. Lock, design, bench (12 runs) and coverage passed. Mutants stopped
+before drawing, because the bench's virus run failed with no mutant on the
+RTL as Yosys reads it::
+
+    ERROR mutants      0 of 1 items passed, 130 s
+    error run: with no mutant on, run test=virus of lsq_tb does not pass on the RTL as Yosys reads it:
+    BENCH FAIL virus: cycle 655 (core cycle 685, 806000 ps): ring_so expected 1 seen 0 (ring cycle 161)
+
+The same run passed on the unchanged RTL, in the bench step and in the mutant
+step's own start. The tile change does not touch the ring, so the failure
+points at an order dependence between ``clk`` and ``ring_clk`` events, in the
+ring's crossings or in the bench's ring model, that a different netlist
+exposes. It was not diagnosed, and the change was not landed. Both stay open:
+the input gates' check at the tile's clock tree, and the ring readback under
+a changed event order.

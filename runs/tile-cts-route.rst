@@ -2,11 +2,11 @@ Tile clock tree, routing and GDS, first run
 ===========================================
 
 The placed bank tile was taken through the new stages ``cts``, ``route``
-and ``final`` with ``make LEVEL=lsq_tile NUM_CORES=6 -o place final``, on
-the ``build/lsq_tile/5_place.odb`` of the run in ``tile-place.rst`` (22,433
-cells, setup WNS +19.8 ps with ideal clocks). Both SS and FF are loaded in
-every stage: setup is repaired at SS and hold at FF, and the port budgets are
-read again from the SDC once the tree is built.
+and ``final`` (``make LEVEL=lsq_tile NUM_CORES=6 -o place route``, then
+``final``), on the ``build/lsq_tile/5_place.odb`` of the run in
+``tile-place.rst`` (22,433 cells, setup WNS +19.8 ps with ideal clocks).
+Both SS and FF are loaded in every stage: setup is repaired at SS and hold at
+FF, and the port budgets are read again from the SDC once the tree is built.
 
 Clock gates and the enable check
 --------------------------------
@@ -112,3 +112,79 @@ repairs setup on the legalized placement (it removed 610 buffers and resized
 810 cells) and repairs hold once more (47 buffers). Its remaining misses are
 the four input gates' enable checks (-30.5 to -16.9 ps) and input paths of
 up to -8.1 ps. The present ``cts.tcl`` is E, which has not yet been routed.
+
+Global routing
+--------------
+
+The routing stage did not get past global routing. Its first run, with
+timing-driven maze routing, was still in its 30th extra congestion
+iteration after 22 minutes and was stopped::
+
+    [INFO GRT-0102] Start extra iteration 30/50
+
+The second, with timing-driven routing off and the overflow allowed through
+to the detailed router, disabled the tree's non-default rules one clock net
+at a time and ran further iterations after each::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_store_input\[0\].store_clk
+
+The stage was still in global routing after 21 minutes, with five rules
+dropped, and was stopped. A separate session on the same ``6_cts.odb``, with
+the non-default rules of all 81 clock nets removed first and five
+iterations, finished in 40 s and shows the overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              113612         78948           69.49%             8 /  1 / 3000
+    M3              166234        133553           80.34%             0 /  6 / 1315
+    M4              126663         81180           64.09%             8 /  1 / 2563
+    M5              122800         84294           68.64%             0 /  5 / 944
+    M6               77520         31016           40.01%             5 /  0 / 552
+    Total           606829        408991           67.40%            21 / 13 / 8374
+
+The overflow lies almost entirely in the west 16.2 um of the tile, beside
+the pins, in two bands: y 0 to 32 um, where the load search inputs enter,
+and y 65 to 97 um, where the store inputs and data enter. The table below
+sums the overflow of the congestion report's cells in 5.4 um columns (the
+report's cells add up to 8,209).
+
+===================  ======  ======  ======  ======  ========
+Column (x, um)       0-5.4   5.4-11  11-16   16-22   22-49
+===================  ======  ======  ======  ======  ========
+Overflow             1,182   4,689   2,267   71      0
+===================  ======  ======  ======  ======  ========
+
+The east two thirds of the tile have no overflow. The port registers
+(50 to 60 flops in each 5.4 um square of the west column), their hold
+buffers and the 994 pins share this strip. The same global routing on the
+placed tile and on the tree of stage E, listed below, shows that the tree
+and its hold buffers brought the overflow.
+
+=====================================  ==========  ==========  ==========
+Global routing, 5 iterations           Placed      Tree D      Tree E
+=====================================  ==========  ==========  ==========
+Usage                                  51.1%       67.4%       65.4%
+Overflow                               0           8,374       2,910
+Overflow west of x = 16.2 um           0           8,138       2,803
+Overflow in the report's cells         0           8,209       2,807
+Wire length                            226,944 um  294,714 um  286,259 um
+=====================================  ==========  ==========  ==========
+
+Fewer hold buffers on the port paths, or more room for them beside the
+west edge, is the next thing to try.
+
+Not run
+-------
+
+Detailed routing, antenna check, fill, the final extraction and the GDS
+were not reached on the tile, so ``6_final.odb`` and ``6_final.gds`` do not
+exist, and the sign-off command was not run on a routed tile. ``final.tcl``
+was run once on the unrouted ``6_cts.odb`` (with the routing and antenna
+checks left out) to check the script, and ``stream.py`` once on a DEF of the
+placed tile, which gave a GDS of 68 cells with the kit's layouts as
+instances. Stage E of the tree and the present ``route.tcl`` have not been
+run through.
+
+``signoff run signoff/lsq_tile.toml --early build/lsq_tile/6_cts.odb`` on
+tree D gave SIGNOFF PARTIAL, with lock, placement (taps, 26,706 cells),
+exceptions (3), constrained (19) and sdc (20) passed, with ideal clocks and
+no parasitics.

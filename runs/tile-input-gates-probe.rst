@@ -19,8 +19,10 @@ RTL as Yosys reads it::
     error run: with no mutant on, run test=virus of lsq_tb does not pass on the RTL as Yosys reads it:
     BENCH FAIL virus: cycle 655 (core cycle 685, 806000 ps): ring_so expected 1 seen 0 (ring cycle 161)
 
-The same run passed on the unchanged RTL, in the bench step and in the mutant
-step's own start. The tile change does not touch the ring, so the failure
+On the changed copy the virus run passed in the bench step, on the RTL as
+written. On the unchanged RTL the mutant step's start, which runs the same
+virus run on the RTL as Yosys reads it, passed at commit 9d67185. The tile
+change does not touch the ring, so the failure
 points at an order dependence between ``clk`` and ``ring_clk`` events, in the
 ring's crossings or in the bench's ring model, that a different netlist
 exposes. It was not diagnosed, and the change was not landed. Both stay open:

@@ -22,9 +22,15 @@ RTL as Yosys reads it::
 On the changed copy the virus run passed in the bench step, on the RTL as
 written. On the unchanged RTL the mutant step's start, which runs the same
 virus run on the RTL as Yosys reads it, passed at commit 9d67185. The tile
-change does not touch the ring, so the failure
-points at an order dependence between ``clk`` and ``ring_clk`` events, in the
-ring's crossings or in the bench's ring model, that a different netlist
-exposes. It was not diagnosed, and the change was not landed. Both stay open:
+change does not touch the ring. A trace of the failing run (``+trace``) shows
+the update at ring cycle 110 lost: the word captured at ring cycle 132 reads
+back the shadows' reset values, so bit 28 (``force_size`` bit 3, written as 8)
+shifts out as 0 at ring cycle 161. A likely cause, not proven, is the one met
+earlier at the spine's S0 gates: Verilator does not always evaluate again the
+logic fed by pins that the bench's class writes through a virtual interface,
+and the netlist as Yosys reads it decodes the ring commands in such logic,
+whose placement in the generated model depends on the rest of the netlist.
+If so, the bench must drive the pins from module-level code, and gate-level
+simulation is exposed too. The change was not landed. Both stay open:
 the input gates' check at the tile's clock tree, and the ring readback under
 a changed event order.

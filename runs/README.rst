@@ -24,6 +24,8 @@ top-place-rows               place        --         --         --        --    
 top-place                    place        -116.6     -753.8     +11.4     not run   --     41,102 (64.7% core)
 top-place-control-fix        place        +0.8       0          +5.6      not run   --     41,300 (65.0% core)
 top-tile-view-cts            place        -125.2     -17,426    --        not run   --     41,300 (65.0% core)
+tile-cts-route D             cts          -96.4      -14,026    +2.2 FF   8,374     --     3,558.1 cells
+tile-cts-route E             cts          -30.5      -181.7     +1.8 FF   2,905     --     3,531.9 cells
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -92,7 +92,9 @@ Hold WNS at FF                         -3.7      +8.3      -1.5      +2.2      +
 Hold WNS at SS                         +7.7      +26.7     +9.0      +17.0     +17.0
 =====================================  ========  ========  ========  ========  ========
 
-Times are in ps, with placement parasitics. B and D are the stage as run by
+D ended with 26,706 cells and 3,558.1 um2 of cell area, and E with 26,147
+cells and 3,531.9 um2, both without taps and fill. Times are in ps, with
+placement parasitics. B and D are the stage as run by
 make with the scripts of their time, and the routed tile below comes from D.
 A, C and E ran in separate sessions. C differs from D in the free gates and
 the zero hold margin, and which of the two cost D its 1,500 more hold
@@ -181,8 +183,11 @@ exist, and the sign-off command was not run on a routed tile. ``final.tcl``
 was run once on the unrouted ``6_cts.odb`` (with the routing and antenna
 checks left out) to check the script, and ``stream.py`` once on a DEF of the
 placed tile, which gave a GDS of 68 cells with the kit's layouts as
-instances. Stage E of the tree and the present ``route.tcl`` have not been
-run through.
+instances. The present ``route.tcl`` was started in a separate session on
+the tree of stage E. Global routing took 30 iterations and left 2,905 of
+overflow at 70.0% usage, ``repair_design`` added 69 buffers on 40 nets for
+slew, and the session was stopped in the first incremental reroute, 19.5
+minutes in. Neither E nor that script has been run through by make.
 
 ``signoff run signoff/lsq_tile.toml --early build/lsq_tile/6_cts.odb`` on
 tree D gave SIGNOFF PARTIAL, with lock, placement (taps, 26,706 cells),

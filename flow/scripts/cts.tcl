@@ -1,0 +1,159 @@
+# ---------------------------------------------------------------------------
+# cts.tcl  Clock tree, then setup and hold repair
+# ---------------------------------------------------------------------------
+source flow/scripts/open.tcl
+read_libraries {slow fast}
+open_design $build/5_place.odb
+
+# ---- Constraints for repair ------------------------------------------------
+# As in placement, scan_en is left free so that the shift paths get hold
+# repair, and its setup counts only in shift mode. The platform estimates
+# clock wires at 51 ohm/um, and the tree runs on M5 at 19.
+proc constrain_for_repair {} {
+    read_constraints func
+    set_wire_rc -clock -layer M5
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+constrain_for_repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# ---- Clock gates -----------------------------------------------------------
+# The RTL's ICGx1 RVT gate takes 67 ps of enable setup at SS and drives its
+# subtree slowly. The search input gates, whose enables come straight from
+# the ports, missed that check by 105 ps after the tree. Every gate becomes
+# the LVT ICGx4, which has the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set entry_gates {}
+set entry_x {}
+set entry_y {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        if {[string match g_*_entry* $name]} {
+            lappend entry_gates $inst
+        }
+    } elseif {[string match g_*_entry* $name] && [string match SDF* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend entry_x $x
+        lappend entry_y $y
+    }
+}
+
+# Each entry's registers run the tile's full height, so the tree builder
+# moves every entry gate to the tile's centre, all twenty within 22 by 20
+# um. The gates are set out on a grid over the entry registers instead and
+# held there while the tree is built, to keep their current apart.
+set x_low [tcl::mathfunc::min {*}$entry_x]
+set x_high [tcl::mathfunc::max {*}$entry_x]
+set y_low [tcl::mathfunc::min {*}$entry_y]
+set y_high [tcl::mathfunc::max {*}$entry_y]
+set columns 4
+set rows [expr {int(ceil(double([llength $entry_gates]) / $columns))}]
+set index 0
+foreach inst $entry_gates {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [expr {int($x_low + ($column + 0.5) * ($x_high - $x_low) / $columns)}] \
+        [expr {int($y_low + ($row + 0.5) * ($y_high - $y_low) / $rows)}]
+    incr index
+}
+set displacement {60 30}
+detailed_placement -max_displacement $displacement
+foreach inst $entry_gates {
+    $inst setPlacementStatus FIRM
+}
+
+# ---- Clock tree ------------------------------------------------------------
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement -max_displacement $displacement
+
+# ---- Port budgets against the tree -----------------------------------------
+# The SDC measures the port delays from the registers' mean clock arrival
+# once the tree is built, so it is read again here.
+set ::clock_tree_built 1
+constrain_for_repair
+set_propagated_clock [all_clocks]
+
+# ---- Repair ----------------------------------------------------------------
+# Setup is closed at SS and hold at FF, with both corners loaded. The hold
+# buffers are inserted over placed cells, and legalizing them moved cells by
+# up to 29 um and raised the HPWL by 22%. Setup is therefore repaired again
+# on the legalized placement, and hold after that.
+estimate_parasitics -placement
+report_checks -path_delay min -scenes fast -digits 1 > $build/reports/cts_hold_before.txt
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+global_connect
+require_supplies
+
+# ---- Reports ---------------------------------------------------------------
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $build/reports/cts_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -digits 1 > $build/reports/cts_hold_$corner.txt
+}
+report_clock_skew -digits 1 > $build/reports/cts_skew.txt
+report_clock_min_period > $build/reports/cts_period.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_drv.txt
+
+# Clock gates, buffers and delay buffers on the 5.4 um grid of the straps
+set pitch [expr {5.4 * $dbu}]
+set bins [dict create]
+set tree_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+        continue
+    }
+    incr tree_cells
+    lassign [$inst getLocation] x y
+    dict incr bins "[expr {$x / int($pitch)}] [expr {$y / int($pitch)}]"
+}
+set crowded [tcl::mathfunc::max {*}[dict values $bins]]
+
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
+}
+
+set report [open $build/reports/cts_summary.txt w]
+puts $report [format "%-22s %s" design $design]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-22s %.1f ps" setup_wns_$corner [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    puts $report [format "%-22s %.1f ps" setup_tns_$corner [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    puts $report [format "%-22s %.1f ps" hold_wns_$corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+puts $report [format "%-22s %d" tree_cells $tree_cells]
+puts $report [format "%-22s %d of %d bins" tree_bins_used [dict size $bins] \
+    [expr {int(ceil(double([[$block getDieArea] dx]) / $pitch) * ceil(double([[$block getDieArea] dy]) / $pitch))}]]
+puts $report [format "%-22s %d (5.4 um square)" tree_cells_per_bin $crowded]
+puts $report [format "%-22s %d" hold_buffers $hold_buffers]
+close $report
+puts [exec cat $build/reports/cts_summary.txt]
+
+write_db $build/6_cts.odb

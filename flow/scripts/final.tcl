@@ -1,0 +1,90 @@
+# ---------------------------------------------------------------------------
+# final.tcl  Final database, extraction and reports
+# ---------------------------------------------------------------------------
+source flow/scripts/open.tcl
+read_libraries {slow fast}
+open_design $build/7_route.odb
+
+# Functional mode exactly as signed off, with the port budgets on the tree
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ---- Checks ----------------------------------------------------------------
+check_placement -verbose
+global_connect
+require_supplies
+set antenna_violations [check_antennas -report_file $build/reports/final_antennas.txt]
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+
+# ---- Final views -----------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# ---- Extracted timing ------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $build/reports/final_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -digits 1 > $build/reports/final_hold_$corner.txt
+}
+report_clock_skew -digits 1 > $build/reports/final_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_drv.txt
+
+# ---- Summary ---------------------------------------------------------------
+set cell_area 0.0
+set count 0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *SPACER [$master getType]] || [$master getType] eq "CORE_WELLTAP"} {
+        set fill_area [expr {$fill_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr count
+    }
+}
+
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr wire_length [$wire getLength]
+        }
+    }
+}
+
+set router_markers 0
+if {[file exists $build/reports/route_drc.rpt]} {
+    set handle [open $build/reports/route_drc.rpt]
+    set router_markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+
+set report [open $build/reports/final_summary.txt w]
+puts $report [format "%-22s %s" design $design]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-22s %.1f ps" setup_wns_$corner [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    puts $report [format "%-22s %.1f ps" setup_tns_$corner [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    puts $report [format "%-22s %.1f ps" hold_wns_$corner [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+}
+puts $report [format "%-22s %d" cells $count]
+puts $report [format "%-22s %.1f um2 (no fill, decap or tap)" cell_area $cell_area]
+puts $report [format "%-22s %.1f um2" fill_and_tap_area $fill_area]
+puts $report [format "%-22s %.0f um" signal_wire [expr {double($wire_length) / $dbu}]]
+puts $report [format "%-22s %d" router_markers $router_markers]
+puts $report [format "%-22s %d" antenna_violations $antenna_violations]
+close $report
+puts [exec cat $build/reports/final_summary.txt]

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# stream.py  GDS of the final layout with the kit's cells
+# ---------------------------------------------------------------------------
+import os
+import sys
+
+import klayout.db as kdb
+
+
+def main():
+    platform = os.environ["PLATFORM_DIR"]
+    build = os.environ["BUILD"]
+    design = os.environ["DESIGN_NAME"]
+
+    # Layer map from the platform's technology file
+    tech = kdb.Technology()
+    tech.load(f"{platform}/KLayout/asap7.lyt")
+    options = tech.load_layout_options
+
+    # The technology file names its LEFs relative to the DEF's folder, so a
+    # DEF read from elsewhere would lose its vias; absolute paths avoid that.
+    lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
+
+    layout = kdb.Layout()
+    layout.read(f"{build}/6_final.def", options)
+    top = layout.cell(design)
+    if top is None:
+        sys.exit(f"stream: no cell {design} in the DEF")
+
+    # Cells stay instances, their LEF shapes replaced by the kit's layouts
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+            cell.clear()
+    for flavour in ("L", "SL", "R"):
+        layout.read(f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds")
+
+    final = kdb.Layout()
+    final.dbu = layout.dbu
+    final.create_cell(design).copy_tree(top)
+
+    empty = [cell.name for cell in final.each_cell() if cell.is_empty()]
+    orphans = [cell.name for cell in final.each_cell()
+               if cell.name != design and cell.parent_cells() == 0]
+    if empty or orphans:
+        sys.exit(f"stream: {len(empty)} cells without layout ({', '.join(empty[:10])}), "
+                 f"{len(orphans)} orphan cells ({', '.join(orphans[:10])})")
+
+    final.write(f"{build}/6_final.gds")
+    print(f"stream: {build}/6_final.gds, {final.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()

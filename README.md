@@ -15,16 +15,16 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed, the top on views of the placed tile; clock trees, routing, GDS and the
-full `signoff` run are not done yet. The RTL is not frozen. Figures below come
+placed, the top on views of the placed tile, and the tile has a first clock
+tree; routing, GDS and the full `signoff` run are not done yet. The RTL is not frozen. Figures below come
 from the runs named, on the commits given in their records under `runs/`; the
 bench figures come from `signoff run signoff/lsq_top.toml --only
 lock,design,bench,mutants` on the bench of commit 9d67185.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +19.8 ps at placement (ideal clocks); top +0.8 ps on the placed tile's view, whose paths out of the tile are not valid, and -125.2 ps on a view of the tile with its clock tree, with the tile's insertion delay not yet balanced | tile-place, top-place-control-fix, top-tile-view-cts | open: no clock tree, routing or flat timing |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | not run (SS hold at placement +13.1 ps tile, +5.6 ps top) | | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +19.8 ps at placement (ideal clocks); top +0.8 ps on the placed tile's view, whose paths out of the tile are not valid, and -125.2 ps on a view of the tile with its clock tree, with the tile's insertion delay not yet balanced | tile-place, top-place-control-fix, top-tile-view-cts | open: the tile's clock tree reaches -30.5 ps (tile-cts-route); no routing or flat timing |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +1.8 ps after its clock tree, placement parasitics; top not run | tile-cts-route | open |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossing paths +323.8 ps worst at placement | top-place-control-fix | open |
 | Scan shift | 10 ns, both clocks | chains stitched (tile 1,393 and 1,394 flops; spine 881, 881 and 250); shift timing not run | tile-place, top-place | open |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
@@ -35,7 +35,7 @@ lock,design,bench,mutants` on the bench of commit 9d67185.
 | Spine cells | about 12,000 (ceiling 24,000) | 15,450 synthesized, 20,089 placed | top-synth-flat, top-place-control-fix | within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-place | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-place | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | set in the flow; not routed | | open |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | set in the flow; the tile's global route overflows by 2,905 in its west strip after the clock tree | tile-cts-route | open |
 | Static IR drop | at most 3% at 1.25 x virus power | not run | | open |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains, 5,572 to 5,576 flops through each column and 939, 940 and 249 in the spine; every control bit known after reset at both levels | own-checks-place | met at placement |

@@ -192,25 +192,22 @@ module lsq_tile
   end
 
   // Load search fields
+  // An idle port holds its fields through a mux. A clock gate would take its
+  // enable from load_valid, which arrives 941 ps into the cycle, too late for
+  // the gate's setup ahead of the clock.
   for (genvar p = 0; p < LOAD_PORTS; p++) begin : g_load_input
-    logic                  load_clk;
     logic [LQ_INDEX_W-1:0] index;
     logic [ADDR_W-1:0]     addr;
     logic [MASK_W-1:0]     mask;
     logic [TAG_W-1:0]      rob_tag;
 
-    lsq_clock_gate u_gate (
-      .clk         (bank_clk),
-      .enable      (load_valid[p] | test_mode),
-      .test_enable (scan_en),
-      .gated_clk   (load_clk)
-    );
-
-    always_ff @(posedge load_clk) begin
-      index   <= load_index[p];
-      addr    <= load_addr[p];
-      mask    <= load_mask[p];
-      rob_tag <= load_rob_tag[p];
+    always_ff @(posedge bank_clk) begin
+      if (load_valid[p]) begin
+        index   <= load_index[p];
+        addr    <= load_addr[p];
+        mask    <= load_mask[p];
+        rob_tag <= load_rob_tag[p];
+      end
     end
 
     assign load_index_s1[p]   = index;
@@ -221,26 +218,20 @@ module lsq_tile
 
   // Store search fields
   for (genvar p = 0; p < STORE_PORTS; p++) begin : g_store_input
-    logic                  store_clk;
     logic [SQ_INDEX_W-1:0] index;
     logic [ADDR_W-1:0]     addr;
     logic [MASK_W-1:0]     mask;
     logic [DATA_W-1:0]     data;
     logic [TAG_W-1:0]      rob_tag;
 
-    lsq_clock_gate u_gate (
-      .clk         (bank_clk),
-      .enable      (store_valid[p] | test_mode),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk)
-    );
-
-    always_ff @(posedge store_clk) begin
-      index   <= store_index[p];
-      addr    <= store_addr[p];
-      mask    <= store_mask[p];
-      data    <= store_data[p];
-      rob_tag <= store_rob_tag[p];
+    always_ff @(posedge bank_clk) begin
+      if (store_valid[p]) begin
+        index   <= store_index[p];
+        addr    <= store_addr[p];
+        mask    <= store_mask[p];
+        data    <= store_data[p];
+        rob_tag <= store_rob_tag[p];
+      end
     end
 
     assign store_index_s1[p]   = index;

@@ -1,5 +1,5 @@
-Tile input gates replaced by hold muxes, a probe
-================================================
+Tile input gates replaced by hold muxes
+=======================================
 
 After the tile's clock tree, the gating checks of its five search-port clock
 gates miss, because their enables follow the tile inputs ``load_valid`` and
@@ -31,6 +31,18 @@ logic fed by pins that the bench's class writes through a virtual interface,
 and the netlist as Yosys reads it decodes the ring commands in such logic,
 whose placement in the generated model depends on the rest of the netlist.
 If so, the bench must drive the pins from module-level code, and gate-level
-simulation is exposed too. The change was not landed. Both stay open:
+simulation is exposed too.
+
+The bench was then changed to copy every input pin from module-level
+variables a quarter period after its drive edge, and the same command passed
+on both RTLs::
+
+    changed tile:    mutants 30 of 30 caught (all), 20 of 20 (control), 351 s
+    unchanged tile:  mutants 30 of 30 caught (all), 19 of 20 (control), 504 s
+
+The second draw kept the survivor ``u_ring.config_launch`` stuck at 1, which
+no test at the specified clocks can show (see the README). Both changes were
+landed, the bench first. The tile's placement and clock tree runs before
+them used the tile with its input gates. Both stay open:
 the input gates' check at the tile's clock tree, and the ring readback under
 a changed event order.

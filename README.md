@@ -19,7 +19,7 @@ placed, the top on views of the placed tile, and the tile has a first clock
 tree; routing, GDS and the full `signoff` run are not done yet. The RTL is not frozen. Figures below come
 from the runs named, on the commits given in their records under `runs/`; the
 bench figures come from `signoff run signoff/lsq_top.toml --only
-lock,design,bench,mutants` on the bench of commit 9d67185.
+lock,design,bench,mutants,coverage` on the bench and RTL of commit 067aa80.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -41,10 +41,14 @@ lock,design,bench,mutants` on the bench of commit 9d67185.
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains, 5,572 to 5,576 flops through each column and 939, 940 and 249 in the spine; every control bit known after reset at both levels | own-checks-place | met at placement |
 | Sign-off | SIGNOFF PASS on both levels | SIGNOFF PARTIAL on lock, design, bench, mutants and coverage | bench | open |
 
-Mutants are caught 30 of 30 over all modules and 19 of 20 in control logic.
-The survivor (u_ring.config_launch stuck at 1) changes the ring's held copy of
-the configuration only at instants when the core cannot read it at 850 and
-200 MHz, so no bench run at the specified clocks can show it.
+Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic on
+the landed RTL. A draw on the RTL before the last tile change kept one
+survivor (u_ring.config_launch stuck at 1), which changes the ring's held copy
+of the configuration only at instants when the core cannot read it at 850 and
+200 MHz, so no bench run at the specified clocks can show it. The tile's
+placement and clock tree figures above come from the RTL before that change,
+which replaced its search-port clock gates by hold muxes (run
+tile-input-gates-probe).
 
 ## Documents
 

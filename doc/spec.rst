@@ -169,7 +169,12 @@ same-cycle comparisons between load and store searches (section 3).
 The south band holds the S0 input registers and the S3 output registers, and the
 north edge holds the ``disp_`` and ``rob_`` registers, about 900 flops in all.
 About 600 broadcast nets run from them up the spine to the tile inputs through
-buffer trees, and about 360 merged result wires run back down.
+buffer trees, and about 360 merged result wires run back down. An idle search
+port holds its fields, at the S0 registers and again at the tile's input
+registers, so that the broadcast nets stay quiet. The hold is a mux on each
+register rather than a clock gate, because a gate's enable would follow a
+valid pin that arrives late in the cycle (530 ps at the block, 941 ps at the
+tile).
 
 5.4 Store drain
 ---------------
@@ -605,7 +610,10 @@ swaps the flops for ``SDFHx1_ASAP7_75t_R`` and stitches the chains.
 ``SDFHx1_ASAP7_75t_R`` has only an inverting output, so each chain inverts at
 every stage, and the scan shift simulation expects the data inverted once per
 flop. Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``lsq_clock_gate``
-wrapper, and their test enable is high during shift and in test mode.
+wrapper, and their test enable is high during shift and in test mode. The
+tile's clock tree stage sizes them to ``ICGx4_ASAP7_75t_L``, whose enable
+setup is shorter. A whole chain may come out true or inverted, and the scan
+shift simulation reads each chain's parity from the netlist.
 
 15. Model checking
 ==================

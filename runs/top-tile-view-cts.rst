@@ -22,20 +22,33 @@ the tiles read pessimistic and the paths into them optimistic::
     wns max -125.20
     tns max -17426.16
 
-=====================================  ================  ================
-Figure                                 Placed tile view  Tile view at CTS
-=====================================  ================  ================
-Tile clock path (max, rise)            2,702.1 ps        311.8 ps
-Worst path out of a tile               not valid         -125.2 ps
-Worst path into a tile                 not valid         +340.8 ps
-Top setup WNS                          +0.8 ps           -125.2 ps
-=====================================  ================  ================
+=====================================  ================  ================  ================
+Figure                                 Placed tile view  Tile view at CTS  Same, balanced
+=====================================  ================  ================  ================
+Tile clock path (max, rise)            2,702.1 ps        311.8 ps          311.8 ps
+Worst path out of a tile               not valid         -125.2 ps         -124.9 ps
+Worst path into a tile                 not valid         +340.8 ps         +218.9 ps
+Top setup WNS                          +0.8 ps           -125.2 ps         -124.9 ps
+=====================================  ================  ================  ================
 
 The worst path is the cross-bank pick: a tile's hit flag selects the bank
 whose 64-bit word each load port takes, and that select fans out over the
-word. The plan has the top's clock tree reach the tile clock pins early by
-the tile's insertion delay, which this run does not model; with a balanced
-tree the path gains up to about 300 ps, an estimate that no run supports.
-The views in the flow are still written from the placed tile. The next run
-writes them after the tile's clock tree, and the top's placement should model
-the tile insertion delay, or be judged after its own tree.
+word. A second timing of the same database modelled the balanced tree that
+the plan asks for, with ``set_clock_latency -0.312`` on the tiles' clock pins.
+The worst path did not move::
+
+    -0.31   -0.31   clock network delay (ideal)
+    181.51  181.20 ^ u_tile4/fwd_hit[2] (lsq_tile)
+           1242.57   data arrival time
+           -124.89   slack (VIOLATED)
+
+The tile's output leaves 181 ps after the clock edge, so the miss lies in the
+spine: about 1,060 ps of pick logic, fanout and wire from the north end of
+the east column (bank 4) to the S3 registers in the south band. The pick
+logic is placed in clusters in the middle of the spine (the layout picture)
+rather than along it at each tile row, as the plan intends. This is the
+boundary figure of the placed top, against the placement target of -59 ps,
+and it is missed. The fix belongs to the cross-bank pick's RTL and to the
+placement of its merges along the spine. The views in the flow are still
+written from the placed tile, and must be written after the tile's clock
+tree.

@@ -46,3 +46,13 @@ landed, the bench first. The tile's placement and clock tree runs before
 them used the tile with its input gates. Both stay open:
 the input gates' check at the tile's clock tree, and the ring readback under
 a changed event order.
+
+The CI dry run on a fresh clone of commit af4571e, the first with the hold
+muxes, took the tile through placement (``make lsq_tile-place``)::
+
+    cells         21947            (synthesized)
+    setup_wns     1.9 ps
+    cells         22605            (placed)
+    utilization   68.19 %          (62.19 % synthesized cells over core)
+
+The clock tree and the top were not rerun on that tile.

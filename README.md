@@ -48,7 +48,9 @@ of the configuration only at instants when the core cannot read it at 850 and
 200 MHz, so no bench run at the specified clocks can show it. The tile's
 placement and clock tree figures above come from the RTL before that change,
 which replaced its search-port clock gates by hold muxes (run
-tile-input-gates-probe).
+tile-input-gates-probe). With that change the tile synthesizes to 21,947
+cells and places at 22,605 cells with a WNS of +1.9 ps (CI run on commit
+af4571e).
 
 ## Documents
 

@@ -23,8 +23,8 @@ lock,design,bench,mutants,coverage` on the bench and RTL of commit 067aa80.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +19.8 ps at placement (ideal clocks); top's own paths +0.8 ps; paths across the tile boundary -124.9 ps on a view of the tile with its clock tree and a balanced tree modelled (the cross-bank pick), against the placement target of -59 ps | tile-place, top-place-control-fix, top-tile-view-cts | open: the tile's clock tree reaches -30.5 ps (tile-cts-route); no routing or flat timing |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +1.8 ps after its clock tree, placement parasitics; top not run | tile-cts-route | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +19.8 ps at placement (ideal clocks); top's own paths +0.8 ps; paths across the tile boundary -124.9 ps on a view of the tile with its clock tree and a balanced tree modelled (the cross-bank pick), against the placement target of -59 ps | tile-place, top-place-control-fix, top-tile-view-cts | open: the tile's clock tree reaches -8.7 ps (tile-cts-hold-mux); no routing or flat timing |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -36.8 ps after its clock tree on the landed RTL (+1.8 ps on the earlier gated-input tile), placement parasitics; top not run | tile-cts-hold-mux, tile-cts-route | open |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossing paths +323.8 ps worst at placement | top-place-control-fix | open |
 | Scan shift | 10 ns, both clocks | chains stitched (tile 1,393 and 1,394 flops; spine 939, 940 and 249); shift timing not run | tile-place, own-checks-place | open |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |

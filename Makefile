@@ -12,7 +12,7 @@ LEVELS       := lsq_tile lsq_top
 STAGES       := synth floorplan pdn scan place abstract
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check clean))
 
-.PHONY: all tile top check check-bad-input ci model checks picture cts groute route final gds $(STAGES) $(LEVEL_TARGETS)
+.PHONY: all tile top check check-bad-input ci model checks picture picture-route cts groute route final gds $(STAGES) $(LEVEL_TARGETS)
 
 ifeq ($(LEVEL),)
 
@@ -48,6 +48,12 @@ picture:
 	  PICTURE_DB=build/$$level/5_place.odb PICTURE_BOXES=build/$$level/boxes.txt \
 	    openroad -exit -no_splash scripts/layout_dump.tcl && \
 	  $${PYTHON_EXE:-python3} scripts/layout_picture.py build/$$level/boxes.txt runs/$${level}_place.png 600 || exit 1; \
+	done
+
+# Pictures of the routed levels from their GDS
+picture-route:
+	for level in lsq_tile lsq_top; do \
+	  $${PYTHON_EXE:-python3} scripts/gds_picture.py build/$$level/6_final.gds runs/$${level}_route.png 600 || exit 1; \
 	done
 
 # Protocol models, outside CI

@@ -50,8 +50,48 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # Banks 0 to 3 stand in the west column from south to north, mirrored so
 # that their pins face the spine; banks 4 to 7 stand in the east column from
 # north to south, so that bank b+1 is always beside bank b.
-set west_x $margin
 set east_x [expr {$margin + $tile_width + $spine}]
+
+# The pins lie on the tile edge that faces the spine, under an obstruction
+# that covers the whole tile on M1 to M6, and the router reaches them with
+# vias on the vertical layers M3, M5 and M7. With the mirrored west column
+# at the core's west edge, an M5 track ran right on its pin edge, and the
+# router left 256 M6 markers against the obstruction there, none at the
+# east column (run top-route-views). The west column therefore moves east
+# to the position, within 0.6 um, whose gaps from the pin edge to the
+# nearest track outside the tile come closest to the east column's, layer
+# by layer (the worst difference counts). Mirroring cannot give all three
+# the same gaps, as the pitches are 36, 48 and 64 nm.
+proc track_gap {layer edge side} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    if {$side < 0} {
+        return [expr {($edge - $origin) % $step}]
+    }
+    return [expr {($origin - $edge) % $step}]
+}
+set east_edge [expr {round($east_x * $dbu)}]
+set west_edge [expr {round(($margin + $tile_width) * $dbu)}]
+set gaps {}
+foreach layer {M3 M5 M7} {
+    dict set gaps $layer [track_gap $layer $east_edge -1]
+}
+set best_shift -1
+for {set trial 0} {$trial < round(0.6 * $dbu)} {incr trial} {
+    set worst 0
+    dict for {layer gap} $gaps {
+        set worst [expr {max($worst, abs([track_gap $layer [expr {$west_edge + $trial}] 1] - $gap))}]
+    }
+    if {$best_shift < 0 || $worst < $best_worst} {
+        set best_shift $trial
+        set best_worst $worst
+    }
+}
+set shift $best_shift
+set west_x [expr {$margin + double($shift) / $dbu}]
+puts [format "west column moved %.3f um east; track gaps outside the pin edges (nm): east %s, west %s" \
+    [expr {double($shift) / $dbu}] $gaps \
+    [lmap layer {M3 M5 M7} {track_gap $layer [expr {$west_edge + $shift}] 1}]]
 set base_y [expr {$margin + $band}]
 dict for {bank inst} $tiles {
     if {$bank < 4} {
@@ -81,11 +121,13 @@ proc cut_row {block row x1 x2} {
     set right [$box xMax]
     set y [$box yMin]
     odb::dbRow_destroy $row
-    if {$x1 > $left} {
+    # A piece too short for a tap and a cell is left out, such as the
+    # sliver between the core's west edge and the west column
+    if {$x1 - $left >= $::dbu} {
         odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($x1 - $left) / $step}] $step
     }
-    if {$x2 < $right} {
-        set start [expr {$left + (($x2 - $left + $step - 1) / $step) * $step}]
+    set start [expr {$left + (($x2 - $left + $step - 1) / $step) * $step}]
+    if {$right - $start >= $::dbu} {
         odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($right - $start) / $step}] $step
     }
 }
@@ -103,6 +145,13 @@ foreach column {{0 1 2 3} {7 6 5 4}} {
                 cut_row $block $row [$below xMin] [$below xMax]
             }
         }
+    }
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $dbu} {
+        odb::dbRow_destroy $row
     }
 }
 
@@ -137,9 +186,9 @@ set west {ring_clk ring_rst_n ring_si ring_shift ring_capture ring_update ring_s
 source flow/scripts/pins.tcl
 set ::pin_keep_clear [dict create M5 [list [expr {$margin + $::env(M5_STRAP_OFFSET) - $::env(M5_STRAP_WIDTH) / 2}] $::env(STRAP_PITCH) \
     [expr {2 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + 0.2}]]]
-set spine_x0 [expr {$margin + $tile_width}]
+set spine_x0 [expr {$west_x + $tile_width}]
 place_pin_row [expand_pin_order $block $south] south $margin [expr {$die_width - $margin}] {M5 M7}
-place_pin_row [expand_pin_order $block $north] north $spine_x0 [expr {$spine_x0 + $spine}] {M5 M7}
+place_pin_row [expand_pin_order $block $north] north $spine_x0 $east_x {M5 M7}
 place_pin_row [expand_pin_order $block $west]  west  $margin [expr {$margin + $band}] {M4 M6}
 check_pin_order $block
 
@@ -148,7 +197,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "%-22s %s" design $design]
 puts $report [format "%-22s %.3f x %.3f um" die $die_width $die_height]
 puts $report [format "%-22s %.3f x %.3f um" tile $tile_width $tile_height]
-puts $report [format "%-22s %.3f um" spine $spine]
+puts $report [format "%-22s %.3f um" spine [expr {$east_x - $spine_x0}]]
 puts $report [format "%-22s %.3f um" south_band $band]
 set gap [expr {[[[dict get $tiles 1] getBBox] yMin] - [[[dict get $tiles 0] getBBox] yMax]}]
 puts $report [format "%-22s %.3f um" channel [um $gap]]

@@ -15,6 +15,9 @@
 # locked while the new and resized ones are legalised. Only the nets whose
 # pins changed or moved lose their wires and are routed again, from an
 # incremental global route. Setup misses are reported, not mended here.
+#
+# Not part of the make chain: on the routed tile its detailed route ended
+# in a segmentation fault (run tile-eco-probe).
 source flow/scripts/open.tcl
 source flow/scripts/hold.tcl
 read_libraries {slow fast}

@@ -98,8 +98,8 @@ flat-timing flat-timing-placed:
 # Hand-off views
 # ===========================================================================
 # The top's GDS, abstract and timing models, with the tile's GDS, netlist
-# and parasitics that the top's own files refer to. Note that the abstract
-# stage writes the LEF and Liberty from the placed database, not the final one.
+# and parasitics that the top's own files refer to. The views stage writes
+# the LEF and Liberty from the final database, one corner a session.
 VIEWS := build/views
 
 views:

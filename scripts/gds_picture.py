@@ -3,9 +3,9 @@
 # gds_picture.py  Small PNG of a routed level from its GDS
 # ---------------------------------------------------------------------------
 # Usage: gds_picture.py GDS PNG HEIGHT_PX
-# Draws the routing layers M2 to M7 and the supply layers M8 and M9 of the
-# streamed layout, cells and tiles included, so that the picture shows the
-# wires as built. A tile has no M7 to M9; a GDS without M2 to M6 stops it.
+# Draws the routing layers M2 to M7 of the streamed layout, cells and
+# tiles included, so that the picture shows the wires as built; the supply
+# layers M8 and M9 would hide them. A tile has no M7 to M9; a GDS without M2 to M6 stops it.
 import sys
 
 import klayout.db as db
@@ -21,8 +21,6 @@ layers = [
     ("M5", 50, 0x8a5cb8),
     ("M6", 60, 0xc2584a),
     ("M7", 70, 0x2f8f9e),
-    ("M8", 80, 0x505050),
-    ("M9", 90, 0x202020),
 ]
 
 layout = db.Layout()
@@ -46,9 +44,7 @@ for name, number, colour in layers:
     node.source = f"{number}/0@{index + 1}"
     node.fill_color = colour
     node.frame_color = colour
-    # Supply layers are hatched, so that the signal layers show through
-    node.dither_pattern = 2 if number >= 80 else 0
-    node.transparent = number >= 80
+    node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()

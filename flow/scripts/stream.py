@@ -20,7 +20,12 @@ def main():
 
     # The technology file names its LEFs relative to the DEF's folder, so a
     # DEF read from elsewhere would lose its vias; absolute paths avoid that.
+    # The top's DEF places tiles too: without the tile's LEF the reader knows
+    # no outline for them and mirrors a west-column tile about its origin,
+    # one tile width west of its place (run top-route-shift).
     lefs = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
+    if os.environ.get("TILE_LEF"):
+        lefs.append(os.environ["TILE_LEF"])
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
 
     layout = kdb.Layout()

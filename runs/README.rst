@@ -36,7 +36,14 @@ top-cts-views                cts          -23.6      -307.2     +9.5 FF   0 (GR)
 top-groute                   groute       -79.3      -2,423     -4.4 FF   0         --     41,682 cells (65.6%)
 tile-signoff                 signoff      -33.4      --         -8.0 FF   0         0      3,468.2 cells (74.8%)
 own-checks-route             final        --         --         --        --        --     --
+tile-signoff-record          signoff      -33.4      --         -8.0 FF   0         0      3,468.2 cells (74.8%)
+top-route-views              groute       -52.1      -1,258     +7.1 FF   0         --     25,240 cells (65.6%)
+tile-eco-probe               route        --         --         --        --        --     --
+top-route-shift              final        -70.4      -891.6     +2.3 FF   0         0      26,373 cells (65.7%)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their
 record gives, and were rerun after the fix.
+
+runs/signoff.csv is written by ``signoff run --record`` and is not edited by
+hand; each full run compares its figures with the rows it holds.

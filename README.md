@@ -10,38 +10,41 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Placed top of run top-groute (commit a176a0e): tiles in two mirrored columns, spine and south band](runs/lsq_top_place.png)
+![Routed top of run top-route-shift (commit 2005eb9): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-The design is not signed off. The bank tile is routed, streamed to GDS and
-has had a full `signoff` run, which fails on three checks (slack, electrical
-and the figure record, listed in `signoff/pending`). The top is placed, has
-its clock tree and is globally routed, on tile views written from the
-tile's clock tree database; its detailed route and sign-off run are not
-done. The RTL is frozen at commit a176a0e. A picture of the routed tile is in
-`runs/lsq_tile_route.png`. Each figure below names the run
-that made it; the records under `runs/` give the commit and the command.
+The design is not signed off. Both levels are routed with 0 router markers
+and streamed to GDS. The bank tile has had a full `signoff` run, which fails
+on slack and electrical checks (listed in `signoff/pending`); its figure
+record is in `runs/signoff.csv`. The top was built again on the routed
+tile's views (run top-route-shift): its extracted timing misses setup by
+70.4 ps at SS, and its first full `signoff` run, flat timing across the
+hierarchy and the combined IR sum are not done yet. The RTL is frozen at
+commit a176a0e. Pictures of the routed levels are in
+`runs/lsq_tile_route.png` and `runs/lsq_top_route.png`. Each figure below
+names the run that made it; the records under `runs/` give the commit and
+the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -79.3 ps at global route (dispatch inputs to the queue tails), -2.4 ps after its clock tree; paths across the tile boundary +21.3 ps at placement | tile-signoff, top-groute, top-place-pick | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top -4.4 ps at global route | tile-signoff, top-groute | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps in the flow's extraction (tile forward results to the south band's forward data registers, long repeater spans), +0.6 ps at global route | tile-signoff-record, top-route-shift | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +2.3 ps at FF, -0.1 ps at SS in the flow's extraction | tile-signoff-record, top-route-shift | open |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the placed top; top paths not signed off | tile-signoff, top-place-pick | open at the top |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top chains stitched, not signed off | tile-signoff, own-checks-place | open |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
-| SLVT share | at most 25% of cells | tile 0.0% at placement, spine 0.1% at placement | tile-place, top-groute | met at placement |
+| SLVT share | at most 25% of cells | tile 0.0% at placement, spine 0.1% at placement | tile-place, top-route-shift | met at placement |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 74.8% of the core after routing | tile-place, tile-signoff | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 25,618 routed (with 2,502 hold buffers) | tile-signoff | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 25,692 at global route (about 5,000 hold buffers) | top-groute | synthesized count within the ceiling |
-| Channels between tiles | at most 10 um | 5.016 um, no cells | top-place | met |
-| Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-place | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 markers; top global route on M2 to M7 with 0 overflow | tile-signoff, top-groute | met on the tile |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
+| Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
+| Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers | tile-signoff, top-route-shift | met in the router; top deck not run |
 | Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, virus power 6.30 mW; top not run | tile-signoff | open at the top and combined |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains; every control bit known after reset at both levels | own-checks-place | met at placement |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack, electrical and record failed; top not run beyond lock, design, bench, mutants and coverage | tile-signoff, bench | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top not run beyond lock, design, bench, mutants and coverage | tile-signoff-record, bench | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one
@@ -49,19 +52,28 @@ survivor (u_ring.config_launch stuck at 1), which changes the ring's held copy
 of the configuration only at instants when the core cannot read it at 850 and
 200 MHz, so no bench run at the specified clocks can show it.
 
-The top was built on tile views written from the tile's clock tree, because
-the routed tile's views came only after the top's placement. The routed
-views give 20 to 27 ps less tree delay at SS than those the top's tree was
-balanced to, and the routed tile's LEF has larger obstructions (up to its
-edges) than the one in the top's database, so the top must be placed again
-on the routed views before its sign-off.
+The tiles' LEF covers each tile on M1 to M6 with one obstruction, with the
+pins on the edge that faces the spine. The mirrored west column is set
+0.056 um off the core's west edge, so that the tracks outside its pin edge
+lie about as far from it as at the east column; at the core's edge the
+router could not clear 332 markers there (run top-route-views).
 
-Two weaknesses of the power grid are known and not yet mended. Each bump's
-landing square cuts the other supply's M9 straps and stacks back over about
-17 um, so tile M6 straps under a pad lie 10.7 to 16.1 um from a feed, against
-the plan's 5.4 um. The tile's own IR run is fed at one pattern of stack sites
-(u_tile0 for VDD, u_tile5 for VSS), the one that leaves the widest gaps; the
-other seven are not analysed.
+Known weaknesses, not yet mended:
+
+- Each bump's landing square cuts the other supply's M9 straps and stacks
+  back over about 17 um, so tile M6 straps under a pad lie 10.7 to 16.1 um
+  from a feed, against the plan's 5.4 um. The tile's own IR run is fed at one
+  pattern of stack sites (u_tile0 for VDD, u_tile5 for VSS), the one that
+  leaves the widest gaps; the other seven are not analysed.
+- The flow's own extraction reads port hold at FF up to 14 ps worse than
+  sign-off (its port budget counts from another reference register), so the
+  flow's hold repair adds more buffers than sign-off needs (run
+  tile-eco-probe).
+- Global route estimated the top's long forward-result nets as met; the
+  extracted route misses by up to 70.4 ps.
+- A hold and slew ECO on the routed database is written but crashed in its
+  detailed route (run tile-eco-probe), so the tile's hold and slew misses
+  stay open.
 
 ## Documents
 
@@ -92,6 +104,7 @@ Other targets:
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing |
 | `make views` | The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
+| `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |
 | `make checks` | Scan shift simulation, four-state reset check and SLVT share on both placed levels |
 | `make model` | The two Murphi models (outside CI, needs the Debian package rumur) |
 

@@ -34,9 +34,13 @@ results to the south band's forward data registers, across the die. The
 worst, ``u_tile4/fwd_hit[1]`` to ``u_search.fwd_data[108]``, leaves the
 tile at 706.7 ps and crosses about 330 um in three repeater spans whose
 inputs see 190 to 297 ps of slew and 62 to 99 ps of wire delay each; global
-route had estimated the same path as met. Repeaters at a shorter spacing on
-these nets, or a tighter wire estimate at global route, are the fix; it is
-not made yet.
+route had estimated the same path as met. The last span, net11235 from
+``place11235`` (BUFx6f) to ``_16061_``, has its pins 0.06 um apart in x and
+94.8 um apart in y, but its routed wire in 6_final.def is 180.1 um long
+(M2 41.4, M3 92.6, M4 33.6, M5 2.4, M6 9.9, M7 0.2 um), wandering from
+x = 53 to 87 um across the spine. Such nets need the upper vertical layers
+(the global route runs with ``-critical_nets_percentage 0``) or repeaters at
+a shorter spacing; neither change is made yet.
 
 The first GDS of this run placed the four mirrored west tiles one tile
 width west of their place: the stream script read the top's DEF without

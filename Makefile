@@ -221,13 +221,16 @@ route: groute
 	  --outputs $(BUILD)/7_2_route.odb --vars $(ROUTE_VARS) --fail-on "[ERROR" \
 	  -- $(OPENROAD_RUN) flow/scripts/route.tcl
 
+# A level's own repair of the final database, ahead of the stream
+FINAL_FIX    := $(wildcard flow/$(LEVEL)/final_fix.tcl)
+
 final: route
 	@$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/6_final.stamp \
 	  --log $(BUILD)/logs/6_final.log \
 	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) \
-	           flow/scripts/final.tcl flow/scripts/stream.py $(TILE_GDS) \
+	           flow/scripts/final.tcl flow/scripts/stream.py $(TILE_GDS) $(FINAL_FIX) \
 	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.gds --vars $(KIT_VARS) --fail-on $(LOG_FAIL) \
-	  -- bash -c '$(OPENROAD_RUN) flow/scripts/final.tcl && $(STREAM_PYTHON) flow/scripts/stream.py'
+	  -- bash -c '$(OPENROAD_RUN) flow/scripts/final.tcl $(if $(FINAL_FIX),&& $(OPENROAD_RUN) $(FINAL_FIX) )&& $(STREAM_PYTHON) flow/scripts/stream.py'
 	@cat $(BUILD)/reports/final_summary.txt
 
 gds: final

@@ -165,12 +165,45 @@ if {[catch {
         set handle [open $report_path a]
         puts $handle "\n$annotation"
         close $handle
-        if {![regexp {Found (\d+) unannotated drivers} $annotation -> loose]
+        if {![regexp {Found (\d+) unannotated drivers} $annotation -> found]
             || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
             error "report_parasitic_annotation gave no count"
         }
+        # A driver whose net reaches no other pin or port has no wire to
+        # annotate, such as the clock tree builder's dummy loads; every
+        # other unannotated driver fails the check.
+        set loose 0
+        set floating 0
+        set listed 0
+        foreach line [split $annotation \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match "Found *" $name]} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                set pin [get_ports -quiet $name]
+            }
+            if {![llength $pin]} {
+                continue
+            }
+            incr listed
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+                incr loose
+            } else {
+                incr floating
+            }
+        }
+        if {$listed != $found} {
+            error "report_parasitic_annotation listed $listed of its $found unannotated drivers"
+        }
+        set handle [open $report_path a]
+        puts $handle "Unannotated drivers with no load (no wire): $floating; with loads: $loose"
+        close $handle
+        puts [format "%-22s %d (no load, no wire)" unannotated_floating $floating]
         if {$loose + $partial > 0} {
-            error "$loose drivers without parasitics and $partial with part of them, listed in $report_path"
+            error "$loose drivers with loads without parasitics and $partial with part of them, listed in $report_path"
         }
     }
     puts "flat_timing: report in $report_path"

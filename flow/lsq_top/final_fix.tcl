@@ -4,12 +4,16 @@
 # The spine grid joins its M6 straps to the M9 pairs with stacked vias, and
 # the M8 pairs are a grid of their own (see pdn.tcl), so the grid generator
 # does not see an M8 pair of the other supply where it drops a stack. In
-# run top-route-shift one VSS stack at (14.6, 7.0) um stood inside a VDD M8
-# pair in the south band, and sign-off's routing and lvs checks found the
-# short. Each stack whose M7 or M8 landing overlaps the other supply's M7 or
-# M8 shape is removed here, on the final database, with the vias of the
-# same stack; its M6 strap keeps the feeds of its other crossings. The
-# DEF that the GDS is streamed from is written again.
+# run top-route-shift every other VSS M6 strap of the spine and the south
+# band lay under a VDD M8 pair, so 122 VSS stacks (366 vias) shorted VSS to
+# VDD on M8, which sign-off's routing and lvs checks reported from (14.58,
+# 6.98) um. Each stack whose M7 or M8 landing overlaps the other supply's M7
+# or M8 shape is removed here, on the final database, with the vias of the
+# same stack; those straps are then fed through the M5 straps from their
+# neighbours, whose stacks stand clear. The DEF that the GDS is streamed
+# from is written again. The lasting fix is an M8 offset in pdn.tcl that
+# puts each supply's M8 pair over its own M6 straps; it needs the top to be
+# built again from its grid.
 source flow/scripts/open.tcl
 read_db $build/6_final.odb
 set block [ord::get_db_block]

@@ -14,13 +14,14 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-The design is not signed off. Both levels are routed with 0 router markers
-and streamed to GDS. The bank tile has had a full `signoff` run, which fails
-on slack and electrical checks (listed in `signoff/pending`); its figure
-record is in `runs/signoff.csv`. The top was built again on the routed
-tile's views (run top-route-shift): its extracted timing misses setup by
-70.4 ps at SS, and its first full `signoff` run, flat timing across the
-hierarchy and the combined IR sum are not done yet. The RTL is frozen at
+The design is not signed off. Both levels are routed with 0 router markers,
+streamed to GDS and signed off in full once, with their figures in
+`runs/signoff.csv`. The tile fails on slack and electrical checks; the top
+fails on slack, clocks, electrical, routing, lvs, drc and levels (run
+top-signoff). The top's routing and lvs misses are one VDD-to-VSS short in
+its grid, which its final stage now removes; its drc misses are the grid's
+stacks and bump squares, which need the grid and the top to be built again.
+Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
 commit a176a0e. Pictures of the routed levels are in
 `runs/lsq_tile_route.png` and `runs/lsq_top_route.png`. Each figure below
 names the run that made it; the records under `runs/` give the commit and
@@ -28,9 +29,9 @@ the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps in the flow's extraction (tile forward results to the south band's forward data registers, long repeater spans), +0.6 ps at global route | tile-signoff-record, top-route-shift | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +2.3 ps at FF, -0.1 ps at SS in the flow's extraction | tile-signoff-record, top-route-shift | open |
-| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the placed top; top paths not signed off | tile-signoff, top-place-pick | open at the top |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route | tile-signoff-record, top-signoff, top-route-shift | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +5.4 ps at sign-off | tile-signoff-record, top-signoff | open at the tile |
+| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top chains stitched, not signed off | tile-signoff, own-checks-place | open |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
@@ -40,11 +41,11 @@ the command.
 | Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers | tile-signoff, top-route-shift | met in the router; top deck not run |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, virus power 6.30 mW; top not run | tile-signoff | open at the top and combined |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers; top deck: 507 M7 width markers on the supply stacks, 13 M9 width markers on the bump squares | tile-signoff, top-signoff | open at the top |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 0.977% (6.84 mV) from the bumps, 64.03 mW; combined sum 0.807% (5.65 mV at u_tile7 VSS), on the grid that still held the short | tile-signoff-record, top-signoff | met at virus power; to be run again on the mended grid |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains; every control bit known after reset at both levels | own-checks-place | met at placement |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top not run beyond lock, design, bench, mutants and coverage | tile-signoff-record, bench | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top SIGNOFF FAIL, 22 checks passed | tile-signoff-record, top-signoff | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one

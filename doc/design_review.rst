@@ -100,12 +100,12 @@ not yet been made.
 |         |          |                                              | boundary split 20% tile and 80% top    |                      |         |
 |         |          |                                              | (sections 3, 5.2 and 10.3).            |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| B3      | high     | The drop along a tile's M6 straps between    | M9 pairs over every tile at 10.8 um or | tile and top IR      | planned |
-|         |          | the top's feeds is in neither level's        | less with V6 to V8 stacks at every M6  |                      |         |
+| B3      | high     | The drop along a tile's M6 straps between    | M9 pairs over every tile at 10.8 um or | runs tile-signoff,   | done    |
+|         |          | the top's feeds is in neither level's        | less with V6 to V8 stacks at every M6  | top-signoff          |         |
 |         |          | budget. One M9 feed column per tile gives up | crossing, and the tile's own IR run    |                      |         |
 |         |          | to 1.1% on the M6 run alone.                 | fed only at those sites (section 13).  |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| B4      | medium   | A bump array anchored at the die's corner    | The bump array is centred on the die   | tile and top IR      | planned |
+| B4      | medium   | A bump array anchored at the die's corner    | The bump array is centred on the die   | run top-signoff      | done    |
 |         |          | puts the top row's pads past the die edge    | (section 13.1).                        |                      |         |
 |         |          | and squeezes the east column's strap to      |                                        |                      |         |
 |         |          | about 2.9 um, about 2.0% of drop on the top  |                                        |                      |         |

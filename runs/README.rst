@@ -41,6 +41,7 @@ top-route-views              groute       -52.1      -1,258     +7.1 FF   0     
 tile-eco-probe               route        --         --         --        --        --     --
 top-route-shift              final        -70.4      -891.6     +2.3 FF   0         0      26,373 cells (65.7%)
 top-signoff                  signoff      -70.4      --         +5.4      0         fails  26,373 cells (65.7%)
+top-signoff-grid-fix         signoff      -70.4      --         +5.4      0         fails  26,373 cells (65.7%)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -1,5 +1,5 @@
 Tile clock tree with delay cells at the ports, not adopted
-=========================================================
+==========================================================
 
 After run tile-cts-port-branch, two changes to the clock tree stage were
 tried together in a separate session on the same placement (a copy of

@@ -15,12 +15,12 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 ## Status
 
 The design is not signed off. Both levels are routed with 0 router markers,
-streamed to GDS and signed off in full once, with their figures in
-`runs/signoff.csv`. The tile fails on slack and electrical checks; the top
-fails on slack, clocks, electrical, routing, lvs, drc and levels (run
-top-signoff). The top's routing and lvs misses are one VDD-to-VSS short in
-its grid, which its final stage now removes; its drc misses are the grid's
-stacks and bump squares, which need the grid and the top to be built again.
+streamed to GDS and signed off in full, with their figures in
+`runs/signoff.csv`. The tile fails on slack and electrical checks (run
+tile-signoff-record). The top fails on drc, slack, clocks, electrical and
+levels (run top-signoff-grid-fix); its drc misses are its supply grid's own
+shapes, which need the grid and the top to be built again. Flat timing
+across the hierarchy has run in both modes at SS and FF (run flat-timing).
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
 commit a176a0e. Pictures of the routed levels are in
 `runs/lsq_tile_route.png` and `runs/lsq_top_route.png`. Each figure below
@@ -29,10 +29,10 @@ the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route | tile-signoff-record, top-signoff, top-route-shift | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +5.4 ps at sign-off | tile-signoff-record, top-signoff | open at the tile |
-| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top chains stitched, not signed off | tile-signoff, own-checks-place | open |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route; flat -93.4 ps, with paths into the tiles at -93.2 ps | tile-signoff-record, top-signoff-grid-fix, top-route-shift, flat-timing | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +5.4 ps at sign-off; flat -8.0 ps at FF (the tile's scan hops in every tile), boundary paths +15.5 ps or more | tile-signoff-record, top-signoff-grid-fix, flat-timing | open at the tile |
+| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
+| Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top shift mode passes slack at sign-off | tile-signoff, top-signoff-grid-fix | open at the tile |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
 | SLVT share | at most 25% of cells | tile 0.0% at placement, spine 0.1% at placement | tile-place, top-route-shift | met at placement |
@@ -41,11 +41,11 @@ the command.
 | Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers; top deck: 507 M7 width markers on the supply stacks, 13 M9 width markers on the bump squares | tile-signoff, top-signoff | open at the top |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 0.977% (6.84 mV) from the bumps, 64.03 mW; combined sum 0.807% (5.65 mV at u_tile7 VSS), on the grid that still held the short | tile-signoff-record, top-signoff | met at virus power; to be run again on the mended grid |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers; top deck: 443 M7 width markers on the supply stacks, 13 M9 width markers on the bump squares | tile-signoff, top-signoff-grid-fix | open at the top |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 1.036% (7.25 mV) from the bumps, 64.03 mW; combined sum 0.809% (5.66 mV at u_tile7 VSS) | tile-signoff-record, top-signoff-grid-fix | met at virus power, on a grid that still breaks two deck rules |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains; every control bit known after reset at both levels | own-checks-place | met at placement |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top SIGNOFF FAIL, 22 checks passed | tile-signoff-record, top-signoff | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open | tile-signoff-record, top-signoff-grid-fix | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one
@@ -75,6 +75,20 @@ Known weaknesses, not yet mended:
 - A hold and slew ECO on the routed database is written but crashed in its
   detailed route (run tile-eco-probe), so the tile's hold and slew misses
   stay open.
+
+Open work, in the order that unblocks most:
+
+1. Top supply grid: put each supply's M8 pair over its own M6 straps (the
+   final stage's stack removal then has nothing to do), give the M6 to M9
+   stacks M7 landings of at most 0.64 um, and move the bump squares off M9;
+   then build the top again from its grid.
+2. Top long spine nets (forward results, load index broadcast): route them
+   on the upper vertical layers or repeat them more often, which should
+   clear the setup and slew misses and the flat boundary paths.
+3. Tile: hold on 18 scan hops, 7 slew pins and the input-port budget; the
+   ECO on the routed database needs another way through detailed routing
+   (every wire destroyed, guides kept).
+4. Top clock slew at TT on the 11 `u_search.load_ahead_s2` clock pins.
 
 ## Documents
 

@@ -8,9 +8,9 @@ of commit c3d9830. Store entries follow as ``(2 * LQ_PER_BANK) / 3``.
 =============  ==============  =================  ==================
 LQ_PER_BANK    Store entries   Synthesized cells  Cell area (um2)
 =============  ==============  =================  ==================
-11             7               18,838            not recorded
-12             8               21,783            2,906.6
-13             8               21,978            2,970.3
+11             7               18,838             not recorded
+12             8               21,783             2,906.6
+13             8               21,978             2,970.3
 =============  ==============  =================  ==================
 
 At 12 the tile places at 22,433 cells (run tile-place), and the block at

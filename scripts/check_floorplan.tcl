@@ -190,8 +190,12 @@ proc scan_successors {net} {
     return $found
 }
 
+# The port that drives a net through buffers and inverters, and in
+# ::root_depth the number of cells passed. The routed top's scan_en reaches
+# its flops through up to 75 buffers in series, past an earlier limit of 64.
 proc clock_root {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 512} {incr depth} {
+        set ::root_depth $depth
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
@@ -274,14 +278,16 @@ proc check_chains {chains} {
         return
     }
     set wrong 0
+    set deepest 0
     foreach inst [$::block getInsts] {
         if {[string match SDFH* [[$inst getMaster] getName]]} {
             if {[clock_root [[$inst findITerm SE] getNet]] ne "scan_en"} {
                 incr wrong
             }
+            set deepest [expr {max($deepest, $::root_depth)}]
         }
     }
-    verdict scan_enable [expr {$wrong == 0}] "$wrong scan flops whose SE does not come from scan_en"
+    verdict scan_enable [expr {$wrong == 0}] "$wrong scan flops whose SE does not come from scan_en (up to $deepest cells deep)"
 }
 
 # Taps, fill and decap carry no logic and take the flavour of the row

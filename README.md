@@ -35,7 +35,7 @@ the command.
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top shift mode passes slack at sign-off | tile-signoff, top-signoff-grid-fix | open at the tile |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
-| SLVT share | at most 25% of cells | tile 0.0% at placement, spine 0.1% at placement | tile-place, top-route-shift | met at placement |
+| SLVT share | at most 25% of cells | tile 2.5% and spine 1.2% of routed cells; at most 25% in each level and the block | own-checks-final | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 74.8% of the core after routing | tile-place, tile-signoff | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 25,618 routed (with 2,502 hold buffers) | tile-signoff | met |
 | Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
@@ -44,7 +44,7 @@ the command.
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers; top deck: 443 M7 width markers on the supply stacks, 13 M9 width markers on the bump squares | tile-signoff, top-signoff-grid-fix | open at the top |
 | Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 1.036% (7.25 mV) from the bumps, 64.03 mW; combined sum 0.809% (5.66 mV at u_tile7 VSS) | tile-signoff-record, top-signoff-grid-fix | met at virus power, on a grid that still breaks two deck rules |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
-| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains; every control bit known after reset at both levels | own-checks-place | met at placement |
+| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
 | Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open | tile-signoff-record, top-signoff-grid-fix | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
@@ -72,6 +72,8 @@ Known weaknesses, not yet mended:
   tile-eco-probe).
 - Global route estimated the top's long forward-result nets as met; the
   extracted route misses by up to 70.4 ps.
+- Hold repair with scan_en left free built a chain of up to 75 buffers in
+  series on scan_en at the top (run own-checks-final).
 - A hold and slew ECO on the routed database is written but crashed in its
   detailed route (run tile-eco-probe), so the tile's hold and slew misses
   stay open.

@@ -74,6 +74,8 @@ Known weaknesses, not yet mended:
   extracted route misses by up to 70.4 ps.
 - Hold repair with scan_en left free built a chain of up to 75 buffers in
   series on scan_en at the top (run own-checks-final).
+- The flat timing script's failure on unannotated drivers that have loads
+  has no bad-input case yet; its other failures have (run flat-timing).
 - A hold and slew ECO on the routed database is written but crashed in its
   detailed route (run tile-eco-probe), so the tile's hold and slew misses
   stay open.

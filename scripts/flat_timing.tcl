@@ -180,15 +180,17 @@ if {[catch {
             if {$name eq "" || [string match "Found *" $name]} {
                 continue
             }
+            # sta takes no port in get_nets -of_objects, and a port's net
+            # carries the port's own name.
             set pin [get_pins -quiet $name]
-            if {![llength $pin]} {
-                set pin [get_ports -quiet $name]
-            }
-            if {![llength $pin]} {
+            if {[llength $pin]} {
+                set net [get_nets -quiet -of_objects $pin]
+            } elseif {[llength [get_ports -quiet $name]]} {
+                set net [get_nets -quiet $name]
+            } else {
                 continue
             }
             incr listed
-            set net [get_nets -quiet -of_objects $pin]
             if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
                 incr loose
             } else {

@@ -63,6 +63,14 @@ expect flat_timing_missing "flat_timing: FAIL no file tests/cases/missing.spef" 
     FLAT_TILE=tests/cases/flat_timing_tile.v FLAT_TOP_SPEF=tests/cases/missing.spef \
     FLAT_TILE_SPEF=tests/cases/missing.spef FLAT_REPORT=$work/flat_timing.rpt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
+# The top's SDC needs its port names, hence a top of its own. Its SPEF
+# leaves out the net from ring_reg/QN to ring_so, and its 17 unused inputs
+# drive no load, so they are counted apart and do not fail.
+expect flat_timing_unannotated "flat_timing: FAIL 1 drivers with loads without parasitics and 0 with part of them" \
+    env FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP=tests/cases/flat_timing_ports_top.v \
+    FLAT_TILE=tests/cases/flat_timing_tile.v FLAT_TOP_SPEF=tests/cases/flat_timing_unannotated.spef \
+    FLAT_TILE_SPEF=tests/cases/flat_timing_tile.spef FLAT_REPORT=$work/flat_timing.rpt \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 expect ir_sum_over "ir_sum: FAIL worst sum 17.00 mV at u_tile5 VSS, 2.429 % of 0.700 V (power corner TT), limit 2.4 % (16.80 mV)" \
     python3 scripts/ir_sum.py --tile-run tests/cases/ir_sum/tile --top-run tests/cases/ir_sum/top_over

@@ -466,6 +466,39 @@ being cut. The bound is shorter than the synchronizer's latency of two receiving
 cycles, so a held word has settled before the request that announces it is
 seen.
 
+10.5 Tile timing views
+----------------------
+
+The top is built and timed on Liberty views of the routed tile, one for each
+of SS, TT and FF, written from the tile's final database and its extracted
+parasitics with each corner in a session of its own. The views are written
+without drivers on the tile's ports, because the model writer adds a port
+driver's delay to every arc of the model and the top then counts its own
+driver a second time. At SS this moved the tile's setup arcs 6 to 36 ps lower
+and its hold arcs 6 to 35 ps higher (run tile-views-boundary).
+
+An input pin's capacitance is the extracted wire of its net inside the tile
+together with the pins of its port buffer and loads. The setup and hold arcs
+are single values that hold only for an edge at the pin no slower than the
+tile's own limit. Each input pin therefore carries a ``max_transition``, the
+tightest slew limit of its loads less the slew that the tile's wire adds to
+an ideal edge. Each output carries a ``max_capacitance``, its driver's limit
+less the tile's own wire and loads on that net. A slow edge or an overload at
+a tile pin is then a violation of the top's own, which its repair must clear.
+The ranges in the views of run tile-views-boundary are listed below.
+
+======  ====================  ==================  ======================
+Corner  Input capacitance     ``max_transition``  ``max_capacitance``
+======  ====================  ==================  ======================
+SS      0.89 to 8.10 fF       310.8 to 319.8 ps   83.6 to 92.0 fF
+TT      0.92 to 8.29 fF       310.6 to 319.8 ps   83.6 to 92.0 fF
+FF      0.97 to 8.59 fF       310.1 to 319.8 ps   83.6 to 92.0 fF
+======  ====================  ==================  ======================
+
+The clock-to-output arcs are written for an ideal edge at ``clk``, so the
+views do not follow the slew that the top's tree delivers to a tile. Timing
+across the boundary is therefore also checked flat (section 10.3).
+
 11. Resets
 ==========
 

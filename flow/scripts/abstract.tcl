@@ -9,10 +9,17 @@ set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 read_libraries $corner
 open_design $build/6_final.odb
 
-# The view leaves out the clock port's driver (see the SDC)
+# The view leaves out every port driver. write_timing_model counts a
+# driver's delay into each arc of the model (6 to 36 ps on the tile's setup
+# arcs at SS), and the level above times its own driver once more. The SDC
+# skips the clock port's driver itself, and its input drivers are dropped here.
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
+rename set_driving_cell sdc_driving_cell
+proc set_driving_cell {args} {}
 read_constraints func
+rename set_driving_cell {}
+rename sdc_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 # ---- Parasitics ------------------------------------------------------------
@@ -31,11 +38,79 @@ if {$corner eq "slow"} {
     write_verilog $views/$design.v
 }
 
+# ---- Port limits ------------------------------------------------------------
+# write_timing_model puts no slew or load limit on the pins, so the level
+# above would leave a slow edge or an overload at the block's edge
+# unrepaired. An input takes the tightest slew limit of its loads less the
+# slew that the block's own wire adds to an ideal edge at the pin. An output
+# takes its driver's load limit less the block's own wire and loads.
+set_load 0 [all_outputs]
+
+# Tightest "limit less value" of one check over a net's pins, or "" for none
+proc net_margin {check net} {
+    sta::redirect_string_begin
+    report_check_types -$check -net $net -max_count 10000 -verbose
+    set text [sta::redirect_string_end]
+    set label [string map {_ " "} $check]
+    set margin ""
+    foreach {match limit value} [regexp -all -inline "\n$label +(\\S+)\n\\S+ +(\\S+)\n" $text] {
+        if {$margin eq "" || $limit - $value < $margin} {
+            set margin [expr {$limit - $value}]
+        }
+    }
+    return $margin
+}
+
+set port_limits {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] == 0} {
+        continue
+    }
+    set direction [get_property $port direction]
+    set check [dict get {input max_slew output max_capacitance} $direction]
+    set margin [net_margin $check $name]
+    if {$margin eq ""} {
+        error "$name reports no $check limit"
+    }
+    if {$margin <= 0} {
+        error "$name has no room under its $check limit ($margin)"
+    }
+    dict set port_limits $name [dict get {input max_transition output max_capacitance} $direction] $margin
+}
+
+# ---- Limits into the view ---------------------------------------------------
+set handle [open $liberty]
+set lines [split [read $handle] \n]
+close $handle
+set edited {}
+set pin ""
+set written 0
+foreach line $lines {
+    lappend edited $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set pin $name
+    } elseif {$pin ne "" && [regexp {^(\s*)capacitance : } $line -> indent]} {
+        if {[dict exists $port_limits $pin]} {
+            dict for {attribute value} [dict get $port_limits $pin] {
+                lappend edited [format "%s%s : %.4f;" $indent $attribute $value]
+            }
+            incr written
+        }
+        set pin ""
+    }
+}
+if {$written != [dict size $port_limits]} {
+    error "limits written on $written of [dict size $port_limits] pins of $liberty"
+}
+set text [join $edited \n]
+set handle [open $liberty w]
+puts -nonewline $handle $text
+close $handle
+
 # ---- Clock insertion of the view -------------------------------------------
 # The level above balances its tree against these arcs.
-set handle [open $liberty]
-set text [read $handle]
-close $handle
 set report [open $build/reports/views_$kit_corner.txt w]
 puts $report [format "%-26s %s" view [file tail $liberty]]
 foreach kind {min_clock_tree_path max_clock_tree_path} {
@@ -49,6 +124,11 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
         error "no $kind arc in $liberty"
     }
     puts $report [format "%-26s %.1f to %.1f ps" $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach {attribute unit} {max_transition ps max_capacitance fF} {
+    set values [lmap {match value} [regexp -all -inline "$attribute : (\\S+);" $text] {set value}]
+    puts $report [format "%-26s %.1f to %.1f %s on %d pins" $attribute \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $unit [llength $values]]
 }
 close $report
 puts [exec cat $build/reports/views_$kit_corner.txt]

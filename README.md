@@ -74,8 +74,12 @@ Known weaknesses, not yet mended:
   extracted route misses by up to 70.4 ps.
 - Hold repair with scan_en left free built a chain of up to 75 buffers in
   series on scan_en at the top (run own-checks-final).
-- The flat timing script's failure on unannotated drivers that have loads
-  has no bad-input case yet; its other failures have (run flat-timing).
+- The tile's views carry slew and load limits at its pins, and the top on
+  them shows 1,679 tile pins over their slew limit (up to 1,661 ps at SS).
+  The top has not yet been repaired on these views (run tile-views-boundary).
+- The views' clock-to-output arcs take an ideal edge at the tile's clock
+  pin, which the top's tree reaches with 170 ps of slew. Paths out of a tile
+  are 23.0 ps better on the views than flat (run tile-views-boundary).
 - A hold and slew ECO on the routed database is written but crashed in its
   detailed route (run tile-eco-probe), so the tile's hold and slew misses
   stay open.
@@ -120,7 +124,7 @@ Other targets:
 |---|---|
 | `make lsq_tile-place`, `make lsq_top-place` | One level through placement (stages synth, floorplan, pdn, scan, place), restarting at the first stage whose inputs changed |
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
-| `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session |
+| `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing |
 | `make views` | The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
 | `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |

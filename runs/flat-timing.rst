@@ -45,6 +45,11 @@ in every tile, as in the tile's sign-off; no boundary path misses hold.
 Every report lists 1,276 drivers without parasitics. All are the outputs of
 the tile clock tree builder's dummy loads (``u_tileN/clkloadM/Y``), which
 drive no net; the script now counts such drivers apart and fails on any
-unannotated driver that has loads (0 here). That failure path has no
-bad-input case yet: the small test design of tests/cases does not pass the
-top's SDC.
+unannotated driver that has loads (0 here). That failure is now seen on a
+bad input in ``tests/cases/check_scripts.sh``: a small top with the ports
+of the top's SDC, whose SPEF leaves out the net from ``ring_reg/QN`` to
+``ring_so``, fails with 1 loaded driver and counts its 17 unused inputs
+apart. The case also showed that an unannotated top port stopped the count
+with an error, because sta takes no port in ``get_nets -of_objects``. The
+script now finds a port's net by the port's name. These reports had no
+unannotated port, so their figures stand.

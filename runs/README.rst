@@ -45,6 +45,7 @@ top-signoff-grid-fix         signoff      -70.4      --         +5.4      0     
 flat-timing                  signoff      -93.4      -2,760     -8.0 FF   --        --     both levels flat
 own-checks-final             final        --         --         --        --        --     --
 top-layer-rc                 groute       -81.8      -661.0     --        --        --     estimate on 7_1_groute.odb
+top-hold-census              final        --         --         --        --        --     --
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

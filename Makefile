@@ -112,7 +112,7 @@ export DONT_USE_CELLS := $(DONT_USE)
 # ---- Inputs ----------------------------------------------------------------
 RTL_FILES    := $(VERILOG_FILES)
 CONSTRAINTS  := $(SDC_FILE) $(SDC_SHIFT)
-COMMON_TCL   := flow/scripts/open.tcl
+COMMON_TCL   := flow/scripts/open.tcl flow/scripts/layer_rc.tcl
 # An SDC name that matches nothing stops the stage
 LOG_FAIL     := "[ERROR" "[WARNING STA-036" "[WARNING STA-0471]"
 
@@ -131,8 +131,10 @@ PDN_VARS       := $(KIT_VARS) STRAP_PITCH M5_STRAP_OFFSET M5_STRAP_WIDTH M5_STRA
                   TILE_FEED_PITCH BUMP_PITCH BUMP_PAD
 SCAN_VARS      := $(KIT_VARS) SCAN_EXCLUDE
 PLACE_VARS     := $(KIT_VARS) SCAN_CHAINS MAX_ROUTING_LAYER PLACE_DENSITY \
-                  PLACE_DENSITY_ADDON DONT_USE_CELLS
+                  PLACE_DENSITY_ADDON DONT_USE_CELLS MAX_WIRE_LENGTH SCAN_ENABLE_TREE
 export SYNTH_DONT_USE
+export MAX_WIRE_LENGTH ?=
+export SCAN_ENABLE_TREE ?= 0
 
 ifeq ($(LEVEL),lsq_top)
 TILE_BUILD   := $(CURDIR)/build/lsq_tile
@@ -191,8 +193,10 @@ place: scan
 export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export GROUTE_HOLD_MARGIN ?=
 export GROUTE_INCREMENTAL ?= 0
+export GROUTE_CRITICAL_NETS ?= 0
 CTS_VARS     := $(KIT_VARS) DONT_USE_CELLS MAX_ROUTING_LAYER
-ROUTE_VARS   := $(CTS_VARS) ROUTING_LAYER_ADJUSTMENT GROUTE_HOLD_MARGIN GROUTE_INCREMENTAL
+ROUTE_VARS   := $(CTS_VARS) ROUTING_LAYER_ADJUSTMENT GROUTE_HOLD_MARGIN GROUTE_INCREMENTAL \
+                GROUTE_CRITICAL_NETS
 STREAM_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # The top balances its tree against the tiles' views with a script of its own

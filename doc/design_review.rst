@@ -8,7 +8,8 @@ through the plan step by step and reported each fault they could show, with its
 failing case. The findings are labelled by the kind of failure looked for:
 ordinary operation (O), limits, errors and mode changes (L) and budgets (B).
 Where two findings describe one fault, both rows stand and share one fix. A
-second review of the fixed plan found three further cases (R1 to R3).
+second review of the fixed plan found three further cases (R1 to R3), and the
+first full layout pass four faults of the physical plan (P1 to P4).
 
 Each finding is listed below with its failing case, its severity, the fix now
 in the design and the test or run that covers it. Sections named in the table
@@ -142,4 +143,27 @@ not yet been made.
 |         |          | loads enter bank 4 while its retirement      |                                        |                      |         |
 |         |          | stands. Its disable then leaves bank 5 live  |                                        |                      |         |
 |         |          | beyond a gated bank.                         |                                        |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| P1      | high     | Bump landing squares of 16 um drawn on M9    | No square is drawn. Each bump feeds    | top drc and ir at    | planned |
+|         |          | break the deck's 2 um M9 width (13 markers,  | its own net's M9 straps at their       | sign-off of the      |         |
+|         |          | run top-signoff-grid-fix), and cutting the   | points inside its 16 um footprint, and | rebuilt grid         |         |
+|         |          | other net's M9 straps around each square     | the other net's straps pass under it   |                      |         |
+|         |          | leaves tile straps 10.7 to 16.1 um from a    | uncut (section 13.1).                  |                      |         |
+|         |          | feed.                                        |                                        |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| P2      | high     | Via stacks from M6 to M9 land on M7 1.6 um   | Stacks land on M7 within 0.64 um,      | top drc at sign-off  | planned |
+|         |          | wide, against the deck's 0.64 um M7 width    | several side by side where more cut    | of the rebuilt grid  |         |
+|         |          | (443 markers, run top-signoff-grid-fix).     | area is needed (section 13.1).         |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| P3      | high     | M8 pairs laid without regard to the M6 strap | Each net's M8 runs only over its own   | top lvs and drc at   | planned |
+|         |          | nets let 122 VSS stacks pass through VDD M8, | M6 straps, so the stacks are right by  | sign-off of the      |         |
+|         |          | a supply short (run top-signoff). A removal  | construction and no removal step is    | rebuilt grid         |         |
+|         |          | step after routing hid it.                   | needed (section 13.1).                 |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| P4      | high     | Long spine nets were left to the stock       | Repeaters at most 150 um apart, layers | top sign-off and     | planned |
+|         |          | repair. A load-index broadcast of about 400  | assigned by resistance to the least-   | flat timing of the   |         |
+|         |          | um ran from one BUFx6f with 1.55 ns slew,    | slack nets, and each merge row's cells | rebuilt top          |         |
+|         |          | and forward results ran on M2 and M3 with    | kept beside their tile row (section    |                      |         |
+|         |          | detours (-70.4 ps top, -93.4 ps flat, runs   | 12.4).                                 |                      |         |
+|         |          | top-signoff and flat-timing).                |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+

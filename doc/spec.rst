@@ -592,6 +592,51 @@ M7            spine routing and its long vertical buses over the tile columns,
 M8, M9        top power grid
 ============  ==================================================================
 
+12.4 Long spine wires
+---------------------
+
+A tile column is about 410 um tall, so the search broadcasts that run up the
+spine and the merged results that run down it are among the longest nets of
+the block. Unrepeated, such a net is slow and breaks the kit's 320 ps slew
+limit. The spacing of its repeaters follows from a stage of one
+``BUFx6f_ASAP7_75t_L`` at SS driving a wire of length L into the next buffer
+(1.16 fF). The buffer's delay and output slew come from its Liberty tables at
+the total load, and the wire adds an Elmore delay of 0.69 R (C/2 + Cin) and a
+slew of 2.2 R (C/2 + Cin), taken in quadrature with the buffer's. The layer
+values are those fitted to the extraction of the first routed top (run
+top-layer-rc), per um of routed length:
+
+======  ==========  ==========
+Layer   R (ohm)     C (fF)
+======  ==========  ==========
+M2      48.4        0.186
+M3      34.3        0.182
+M5      19.2        0.212
+M7      12.2        0.211
+======  ==========  ==========
+
+The table below gives, for each stage length, the slew at the next buffer's
+input and the stage delay per um.
+
+======  ==============  ==============  ==============  ==============
+Layer   100 um          150 um          200 um          400 um
+======  ==============  ==============  ==============  ==============
+M2      120 ps, 0.84    250 ps, 0.94    429 ps, 1.05    1,641 ps, 1.56
+M3      89 ps, 0.70     179 ps, 0.76    304 ps, 0.84    1,144 ps, 1.16
+M5      70 ps, 0.62     130 ps, 0.64    211 ps, 0.68    757 ps, 0.87
+M7      58 ps, 0.55     98 ps, 0.53     151 ps, 0.55    498 ps, 0.66
+======  ==============  ==============  ==============  ==============
+
+The 400 um entry on M2 is what the first routed top had on its load-index
+broadcast (1.55 ns at a tile input). Repeaters stand at most 150 um apart on
+every net of the spine. At that spacing the slew stays under half the limit
+on M5 and M7 and 140 ps under it on M3, so a wire that the router has to
+detour still meets it, and the delay per um is within 4% of its minimum on M5
+and M7. The long vertical nets belong on M5 and M7, where the spine's 410 um
+cost about 220 to 260 ps against 290 to 390 ps on M2 and M3. Global routing
+therefore routes the tenth of the nets with the least slack first and
+assigns their layers by resistance.
+
 13. Power grid and IR drop
 ==========================
 

@@ -52,8 +52,12 @@ export SCAN_EXCLUDE           = *first_stage*
 # The spine's cells fill about a tenth of the free core, so the density is
 # set here rather than derived from that share.
 export PLACE_DENSITY          = 0.45
+# Repeater spacing of the spine's long nets (specification, long wires)
+export MAX_WIRE_LENGTH        = 150
+export SCAN_ENABLE_TREE       = 1
 
 # ---- Global route ----------------------------------------------------------
 # The spine has room beside its registers, so hold is repaired here too
 export GROUTE_HOLD_MARGIN     = 7
 export GROUTE_INCREMENTAL     = 1
+export GROUTE_CRITICAL_NETS   = 10

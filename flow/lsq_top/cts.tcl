@@ -23,15 +23,34 @@ set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROU
 # ---- Clock trees -----------------------------------------------------------
 # The tiles' clock pins are sinks whose Liberty view carries the tile's own
 # tree as its clock tree path, and the builder counts that delay in, so that
-# the tile registers and the spine's registers are clocked together.
+# the tile registers and the spine's registers are clocked together. Leaves
+# of 24 registers within 30 um left two BUFx8 leaves with 20 and 23 fF of
+# load and up to 76 ps of slew at TT, so the top's leaves are smaller.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 set displacement {60 30}
 estimate_parasitics -placement
 detailed_placement -max_displacement $displacement
+
+# ---- Tile clock drivers ----------------------------------------------------
+# The macro tree reached each tile's clock pin (10.7 fF) over a long leaf
+# with 170 ps of slew, which the views' clock-to-output arcs, written for
+# a sharp edge, leave out (22.5 ps on fwd_hit[1]). Each pin gets a driver of
+# its own beside it.
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [get_pins u_tile*/clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set tile [get_name [get_cells -of_objects $pin]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${tile}_clock_driver -net_name ${tile}_clock
+}
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
 
 # ---- Port budgets against the tree -----------------------------------------
 set ::clock_tree_built 1

@@ -34,8 +34,15 @@ foreach net [$block getNets] {
         $net setNonDefaultRule NULL
     }
 }
+# The nets with the least slack are routed first and given layers by their
+# resistance, which keeps the spine's long nets off M2 and M3 (specification,
+# long spine wires).
+set critical_args {}
+if {$::env(GROUTE_CRITICAL_NETS) > 0} {
+    set critical_args [list -critical_nets_percentage $::env(GROUTE_CRITICAL_NETS) -resistance_aware]
+}
 proc route_globally {} {
-    global_route -congestion_iterations 30 -critical_nets_percentage 0 -verbose \
+    global_route -congestion_iterations 30 -verbose {*}$::critical_args \
         -congestion_report_file $::build/reports/groute_congestion.rpt
 }
 route_globally
@@ -50,7 +57,7 @@ proc legalize_and_reroute {} {
     if {$::env(GROUTE_INCREMENTAL)} {
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental
+        global_route -end_incremental {*}$::critical_args
     } else {
         detailed_placement
         route_globally

@@ -27,6 +27,9 @@ proc repair_hold {margin parasitics} {
             continue
         }
         set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+            continue
+        }
         if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
             continue
         }

@@ -59,6 +59,7 @@ proc read_constraints {{mode func}} {
     # analysis; these are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    source flow/scripts/layer_rc.tcl
 }
 
 # ---- Stage checks ----------------------------------------------------------

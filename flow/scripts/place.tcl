@@ -49,6 +49,51 @@ set test_net [[$block findBTerm test_mode] getNet]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$test_net getName] \
     -buffer_name test_mode_port_buffer -net_name test_mode_buffered
 
+# ---- Scan enable tree ------------------------------------------------------
+# Left to repair_design, scan_en was buffered along its Steiner trunk and
+# reached the far SE pins through 63 buffers in series. Where the level asks
+# for it, a tree is built ahead of repair instead: a leaf buffer for each
+# square of SE pins, a branch buffer for each larger square of leaves, and
+# a port buffer.
+proc buffer_groups {net pitch cell prefix} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set step [expr {$pitch * $dbu}]
+    set groups {}
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        dict lappend groups "[expr {int($x / $step)}] [expr {int($y / $step)}]" [list $pin $x $y]
+    }
+    set count 0
+    dict for {key members} $groups {
+        if {[llength $members] < 2} {
+            continue
+        }
+        set pins {}
+        set x 0.0
+        set y 0.0
+        foreach member $members {
+            lassign $member pin pin_x pin_y
+            lappend pins $pin
+            set x [expr {$x + $pin_x}]
+            set y [expr {$y + $pin_y}]
+        }
+        set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
+        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    return $count
+}
+
+if {$::env(SCAN_ENABLE_TREE)} {
+    set scan_net [[[$block findBTerm scan_en] getNet] getName]
+    set leaves [buffer_groups $scan_net 30 BUFx6f_ASAP7_75t_L scan_en_leaf]
+    set branches [buffer_groups $scan_net 110 BUFx12f_ASAP7_75t_L scan_en_branch]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $scan_net \
+        -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+    puts "scan_en tree: $leaves leaves, $branches branches"
+}
+
 # ---- Constraints for repair ------------------------------------------------
 # The scan enable is left free in the flow, so that its tree is buffered and
 # the shift paths get hold repair. Its setup paths count only in shift mode.
@@ -59,9 +104,39 @@ set_false_path -setup -from [get_ports scan_en]
 # Repair buffers long wires where they run, over a tile too; the legalizer
 # may move them 60 um, beyond half a tile's width, to reach a row beside it.
 set displacement {60 30}
+set wire_args {}
+if {$::env(MAX_WIRE_LENGTH) ne ""} {
+    set wire_args [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_args
 detailed_placement -max_displacement $displacement
+
+# The tree below the port buffer is kept as built, so that hold repair adds
+# delay only on the port net, ahead of every SE pin alike.
+if {$::env(SCAN_ENABLE_TREE)} {
+    set tree_nets {}
+    set pending {}
+    foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} {
+            error "a buffer of the scan_en tree drives no net"
+        }
+        lappend tree_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set_dont_touch [get_nets $tree_nets]
+    puts "scan_en tree: [llength $tree_nets] nets kept"
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $displacement

@@ -569,14 +569,27 @@ Supply comes from bumps on a 50 um square grid, VDD and VSS alternating in a
 checkerboard, and the array is centred on the die. At the first die estimate
 this gives bump columns at x = 22, 72 and 122 um and eight rows at y = 27 to
 377 um. The rows sit on half pitches about the centre, because whole pitches
-would put the outer landing squares over the die edge. Each bump lands on a
-16 um square of M9, and the supply is fed at the M9 strap points inside it. M9 and M8 straps
-follow the bump columns and rows.
+would put the outer bump footprints over the die edge. The bump pad is above
+M9 and is not drawn in the block. Under each bump's 16 um footprint the supply
+is fed at its own net's M9 straps, whose pieces there are the block's supply
+pins, and the other net's straps pass under it uncut. No M8 or M9 shape is
+wider than the 2 um that the deck allows.
 
-M9 VDD and VSS pairs also run over every tile at a pitch of 10.8 um or less. V6
-to V8 stacks are placed at every crossing of a tile's M6 straps, so no tile
-strap runs more than 5.4 um from a feed. The tile's own grid is M1 and M2
-rails, M5 straps and M6 straps, with its supply pins on M6.
+M9 VDD and VSS pairs run north-south at a pitch of 10.8 um, and each bump
+column is centred between two pairs, so two straps of each net pass under
+every bump. Where a tile strap would end more than 5.4 um from a strap of
+either net, one more pair is placed half a pitch further out. V6 to V8 stacks
+are placed at every crossing of an M9 strap with an M6 strap of its own net,
+in the tiles and in the spine, so no tile strap runs more than 5.4 um from a
+feed. Each stack lands on M7 at 0.544 um, within the deck's 0.64 um and an odd
+multiple of the 0.032 um minimum width, because M7 carries the spine's buses.
+
+M8 pairs run east-west in the gaps between the M6 pairs and lie over no M6
+strap. The tiles' M6 straps and the spine's are not in step (each tile row is
+0.696 um further off the spine's pattern), so an M8 strap over one net's M6
+strap in a tile would lie over the other net's in the spine. No via stack
+therefore passes through an M8 strap of either net. The tile's own grid is M1
+and M2 rails, M5 straps and M6 straps, with its supply pins on M6.
 
 13.2 IR budget
 --------------

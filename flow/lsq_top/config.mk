@@ -39,9 +39,15 @@ export M5_STRAP_OFFSET        = 0.3
 export M6_STRAP_WIDTH         = 0.288
 export M6_STRAP_SPACING       = 0.096
 export M6_STRAP_OFFSET        = 0.5
+export TILE_FEED_PITCH        = 10.8
+export M9_STRAP_WIDTH         = 1.6
+export M9_STRAP_SPACING       = 1.0
+export M8_STRAP_WIDTH         = 1.6
+export M8_STRAP_SPACING       = 0.2
+# M7 landing of each via stack, at most 0.64 um and an odd multiple of 0.032 um
+export STACK_WIDTH            = 0.544
 export BUMP_PITCH             = 50
 export BUMP_PAD               = 16
-export TILE_FEED_PITCH        = 10.8
 
 # ---- Scan ------------------------------------------------------------------
 # Chains 0 to 3 run through the tile columns in the RTL

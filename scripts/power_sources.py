@@ -109,9 +109,9 @@ def supply_shapes(block, name):
     return wires, vias
 
 
-# ---- Top: bump pads ---------------------------------------------------------
-def expected_pads(block, settings):
-    """Pad centres by net, placed as the power grid script places them."""
+# ---- Top: bump pins ---------------------------------------------------------
+def expected_bumps(block, settings):
+    """Bump centres by net, placed as the power grid script places them."""
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width, height = die.dx() / dbu, die.dy() / dbu
@@ -120,66 +120,60 @@ def expected_pads(block, settings):
     rows = int((height - pad) / pitch) + 1
     x0 = width / 2 - (columns - 1) * pitch / 2
     y0 = height / 2 - (rows - 1) * pitch / 2
-    pads = {name: set() for name in NETS}
+    bumps = {name: set() for name in NETS}
     for i in range(columns):
         for j in range(rows):
             name = NETS[(i + j) % 2]
-            pads[name].add((round((x0 + i * pitch) * dbu), round((y0 + j * pitch) * dbu)))
-    return pads
+            bumps[name].add((round((x0 + i * pitch) * dbu), round((y0 + j * pitch) * dbu)))
+    return bumps
 
 
-def bump_pads(block, settings):
+def bump_pins(block, settings, shapes):
+    """Pin boxes of each net by bump centre. Every pin must be a piece of one
+    of the net's M9 straps under the footprint of one of the net's bumps, and
+    every bump must have one."""
     dbu = block.getDbUnitsPerMicron()
-    size = round(settings["BUMP_PAD"] * dbu)
-    expected = expected_pads(block, settings)
-    pads = {}
+    half = round(settings["BUMP_PAD"] * dbu / 2)
+    expected = expected_bumps(block, settings)
+    pins = {}
     for name in NETS:
         bterm = block.findBTerm(name)
         if bterm is None:
             fail(f"{block.getName()} has no {name} pin")
-        found = []
+        straps = shapes[name][0].get("M9", [])
+        found = {bump: [] for bump in expected[name]}
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 if box.getTechLayer().getName() != "M9":
                     continue
-                if box.getDX() != size or box.getDY() != size:
-                    fail(f"{name} pad at {box.xMin() / dbu:.3f} {box.yMin() / dbu:.3f} is "
-                         f"{box.getDX() / dbu:.3f} x {box.getDY() / dbu:.3f} um, BUMP_PAD is {settings['BUMP_PAD']:g}")
-                found.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        centres = {((x1 + x2) // 2, (y1 + y2) // 2) for x1, y1, x2, y2 in found}
-        if centres != expected[name]:
-            stray = sorted(centres ^ expected[name])[:4]
-            fail(f"{name} pads are not the {settings['BUMP_PITCH']:g} um checkerboard centred on the die, "
-                 f"first differences at {', '.join(f'{x / dbu:.3f} {y / dbu:.3f}' for x, y in stray)}")
-        pads[name] = sorted(found)
-    return pads
+                rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                where = f"{name} pin at {rect[0] / dbu:.3f} {rect[1] / dbu:.3f}"
+                if not any(x1 <= rect[0] and rect[2] <= x2 and y1 <= rect[1] and rect[3] <= y2
+                           for x1, y1, x2, y2 in straps):
+                    fail(f"{where} lies on no {name} M9 strap")
+                owners = [(x, y) for x, y in expected[name]
+                          if x - half <= rect[0] and rect[2] <= x + half and y - half <= rect[1] and rect[3] <= y + half]
+                if not owners:
+                    fail(f"{where} lies under no {name} bump of the {settings['BUMP_PITCH']:g} um "
+                         f"checkerboard centred on the die")
+                found[owners[0]].append(rect)
+        bare = sorted(bump for bump, rects in found.items() if not rects)
+        if bare:
+            fail(f"{len(bare)} {name} bumps have no pin under them, first at "
+                 f"{bare[0][0] / dbu:.3f} {bare[0][1] / dbu:.3f}")
+        pins[name] = found
+    return pins
 
 
-def check_feed_pitch(block, name, straps, settings):
-    dbu = block.getDbUnitsPerMicron()
-    columns = sorted({(x1 + x2) // 2 for x1, y1, x2, y2 in straps})
-    steps = {b - a for a, b in zip(columns, columns[1:])}
-    if steps != {round(settings["TILE_FEED_PITCH"] * dbu)}:
-        fail(f"{name} M9 straps step by {' '.join(f'{step / dbu:.3f}' for step in sorted(steps))} um, "
-             f"TILE_FEED_PITCH is {settings['TILE_FEED_PITCH']:g}")
-
-
-def pad_points(pad, straps, feeds):
-    """Points on the net's M9 straps under one pad: both pad edges and every
-    via down from M9 there."""
-    points = set()
-    for x1, y1, x2, y2 in straps:
-        overlap = (max(x1, pad[0]), max(y1, pad[1]), min(x2, pad[2]), min(y2, pad[3]))
-        if overlap[0] >= overlap[2] or overlap[1] >= overlap[3]:
-            continue
-        if x2 - x1 > y2 - y1:
-            fail(f"M9 strap {x1} {y1} {x2} {y2} under a pad runs east-west")
-        x = (overlap[0] + overlap[2]) // 2
-        inset = (overlap[2] - overlap[0]) // 2
-        ys = {overlap[1] + inset, overlap[3] - inset}
-        ys |= {y for vx, y in feeds if x1 <= vx <= x2 and overlap[1] + inset <= y <= overlap[3] - inset}
-        points |= {(x, y) for y in ys}
-    return sorted(points)
+def pin_points(pin, feeds):
+    """Points along one pin's strap piece: both ends and every via down from
+    M9 there."""
+    x1, y1, x2, y2 = pin
+    x = (x1 + x2) // 2
+    inset = (x2 - x1) // 2
+    ys = {y1 + inset, y2 - inset}
+    ys |= {y for vx, y in feeds if x1 <= vx <= x2 and y1 + inset <= y <= y2 - inset}
+    return {(x, y) for y in ys}
 
 
 # ---- Tile: via stacks on its M6 straps ---------------------------------------
@@ -285,21 +279,19 @@ def main():
     dbu = top.getDbUnitsPerMicron()
 
     # Bump feeds of the top
-    pads = bump_pads(top, settings)
     shapes = {name: supply_shapes(top, name) for name in NETS}
+    pins = bump_pins(top, settings, shapes)
     top_points = {}
     for name in NETS:
-        wires, vias = shapes[name]
-        pad_set = set(pads[name])
-        straps = [rect for rect in wires.get("M9", []) if rect not in pad_set]
-        check_feed_pitch(top, name, straps, settings)
-        feeds = vias.get("to_M9", set())
+        feeds = shapes[name][1].get("to_M9", set())
         top_points[name] = []
-        for pad in pads[name]:
-            points = pad_points(pad, straps, feeds)
+        for bump, rects in sorted(pins[name].items()):
+            points = set()
+            for rect in rects:
+                points |= pin_points(rect, feeds)
             if len(points) < 2:
-                fail(f"{name} pad at {pad[0] / dbu:.3f} {pad[1] / dbu:.3f} covers {len(points)} strap points")
-            top_points[name] += [("M9", x, y) for x, y in points]
+                fail(f"{name} bump at {bump[0] / dbu:.3f} {bump[1] / dbu:.3f} covers {len(points)} strap points")
+            top_points[name] += [("M9", x, y) for x, y in sorted(points)]
 
     # Stack sites of every tile instance
     tiles = tiles_of(top)
@@ -321,10 +313,12 @@ def main():
             sites[bank, name] = found
 
     # The tile is fed at one instance's sites for each net: the one whose
-    # stacks leave the widest gap, since pads of the other net cut stacks out
-    # and the two columns see the M9 straps at different offsets.
+    # stacks leave the widest gap, since the two columns see the M9 straps at
+    # different offsets. No point of a tile strap may lie more than half the
+    # feed pitch from a stack.
     print(f"{'instance':<10} {'net':<4} {'sites':>5} {'gap_um':>7}")
     chosen = {}
+    widest = {}
     for name in NETS:
         ranked = []
         for bank in sorted(tiles):
@@ -332,12 +326,18 @@ def main():
             ranked.append((-round(gap, 3), len(sites[bank, name]), bank))
             print(f"u_tile{bank:<4} {name:<4} {len(sites[bank, name]):>5} {gap:>7.3f}")
         chosen[name] = min(ranked)[2]
+        widest[name] = -min(ranked)[0]
+    limit = settings["TILE_FEED_PITCH"] / 2
+    for name in NETS:
+        if widest[name] > limit + 0.001:
+            fail(f"a {name} strap of u_tile{chosen[name]} runs {widest[name]:.3f} um from the nearest stack, "
+                 f"half of TILE_FEED_PITCH is {limit:g}")
 
     # Files
     sources = relative(args.top)
     write_sources(args.top_out, [
         f"Generated by scripts/power_sources.py from {sources}: do not edit",
-        f"Feed points on the M9 straps under the {len(pads['VDD']) + len(pads['VSS'])} bump pads",
+        f"Feed points on the M9 straps under the {len(pins['VDD']) + len(pins['VSS'])} bumps",
     ], top_points, dbu)
     tile_points = {name: [("M6", x, y) for x, y in sites[chosen[name], name]] for name in NETS}
     write_sources(args.tile_out, [
@@ -353,7 +353,7 @@ def main():
                 handle.write(f"u_tile{bank:<4} {name:<4} {tx / dbu:>9.3f} {ty / dbu:>9.3f} {x / dbu:>9.3f} {y / dbu:>9.3f}\n")
 
     print(f"top:  {len(top_points['VDD'])} VDD and {len(top_points['VSS'])} VSS points under "
-          f"{len(pads['VDD'])} and {len(pads['VSS'])} pads, written to {relative(args.top_out)}")
+          f"{len(pins['VDD'])} and {len(pins['VSS'])} bumps, written to {relative(args.top_out)}")
     print(f"tile: {len(tile_points['VDD'])} VDD sites of u_tile{chosen['VDD']} and "
           f"{len(tile_points['VSS'])} VSS sites of u_tile{chosen['VSS']}, written to {relative(args.tile_out)}")
     print(f"power_sources: PASS, sites of all eight instances in {relative(args.sites)}")

@@ -49,8 +49,8 @@ expect floorplan_top_channel "FAIL  channel_1_2                12.000 um, blocke
 # overwrite the committed ones
 sources=(--top-out $work/power_sources/lsq_top.sources.toml --tile-out $work/power_sources/lsq_tile.sources.toml
          --sites $work/power_sources/tile_sites.tsv)
-expect power_sources_small_pad "power_sources: FAIL VDD pad at 17.722 7.690 is 15.000 x 15.000 um, BUMP_PAD is 16" \
-    python3 scripts/power_sources.py --top tests/cases/power_sources_small_pad.def --lef $tech_lef "${sources[@]}"
+expect power_sources_square_pin "power_sources: FAIL VDD pin at 17.222 7.190 lies on no VDD M9 strap" \
+    python3 scripts/power_sources.py --top tests/cases/power_sources_square_pin.def --lef $tech_lef "${sources[@]}"
 expect power_sources_missing "power_sources: FAIL no database tests/cases/missing.odb" \
     python3 scripts/power_sources.py --top tests/cases/missing.odb "${sources[@]}"
 

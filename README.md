@@ -61,11 +61,12 @@ router could not clear 332 markers there (run top-route-views).
 
 Known weaknesses, not yet mended:
 
-- Each bump's landing square cuts the other supply's M9 straps and stacks
-  back over about 17 um, so tile M6 straps under a pad lie 10.7 to 16.1 um
-  from a feed, against the plan's 5.4 um. The tile's own IR run is fed at one
-  pattern of stack sites (u_tile0 for VDD, u_tile5 for VSS), the one that
-  leaves the widest gaps; the other seven are not analysed.
+- The supply grid was rebuilt without bump squares and with narrow stack
+  landings (run top-pdn-rebuild), but only as far as the pdn database. The
+  routed top, its feed points, its IR maps and its deck results still come
+  from the old grid, whose squares left tile straps up to 16.2 um from a
+  feed. The tile's own IR run is fed at one pattern of stack sites, the one
+  that leaves the widest gaps; the other seven are not analysed.
 - The flow's own extraction reads port hold at FF up to 14 ps worse than
   sign-off (its port budget counts from another reference register), so the
   flow's hold repair adds more buffers than sign-off needs (run
@@ -82,10 +83,9 @@ Known weaknesses, not yet mended:
 
 Open work, in the order that unblocks most:
 
-1. Top supply grid: put each supply's M8 pair over its own M6 straps (the
-   final stage's stack removal then has nothing to do), give the M6 to M9
-   stacks M7 landings of at most 0.64 um, and move the bump squares off M9;
-   then build the top again from its grid.
+1. Build the top again from its rebuilt supply grid, generate the feed
+   points again with scripts/power_sources.py, and sign it off; the grid's
+   drc and lvs are judged only there.
 2. Top long spine nets (forward results, load index broadcast): route them
    on the upper vertical layers or repeat them more often, which should
    clear the setup and slew misses and the flat boundary paths.

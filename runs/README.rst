@@ -47,6 +47,7 @@ own-checks-final             final        --         --         --        --    
 tile-views-boundary          views        -70.4      -891.6     --        --        --     top on new tile views
 top-layer-rc                 groute       -81.8      -661.0     --        --        --     estimate on 7_1_groute.odb
 top-hold-census              final        --         --         --        --        --     --
+top-pdn-rebuild              pdn          --         --         --        --        --     --
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

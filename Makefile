@@ -85,6 +85,9 @@ include flow/$(LEVEL)/config.mk
 BUILD        := $(CURDIR)/build/$(LEVEL)
 STAGE        := $(PYTHON) scripts/run_stage.py
 OPENROAD_RUN := stdbuf -oL -eL $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES)
+# Views are written on a fixed thread count, so that a level above built
+# with another count finds them current
+VIEWS_RUN    := stdbuf -oL -eL $(OPENROAD) -exit -no_init -no_splash -threads 4
 export LEVEL BUILD
 
 # ---- Kit -------------------------------------------------------------------
@@ -254,15 +257,18 @@ views:
 	  --inputs $(BUILD)/6_final.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/abstract.tcl \
 	  --outputs $(VIEW_FILES) --vars $(filter-out NUM_CORES,$(KIT_VARS)) --fail-on "[ERROR" \
 	  -- bash -c 'for corner in slow typical fast; do \
-	       VIEW_CORNER=$$corner $(OPENROAD_RUN) flow/scripts/abstract.tcl || exit 1; done'
+	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/abstract.tcl || exit 1; done'
 	@cat $(BUILD)/reports/views_SS.txt $(BUILD)/reports/views_TT.txt $(BUILD)/reports/views_FF.txt
 
 abstract: final
 	@$(MAKE) --no-print-directory views
 
-# The tile's own settings must not inherit the top's exported ones
+# The tile's own settings must not inherit the top's exported ones. env -i
+# also drops make's flags, so a dry run passes its -n on by hand.
+DRY_RUN      := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
 tile-views:
-	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) LEVEL=lsq_tile NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) views
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) $(DRY_RUN) LEVEL=lsq_tile NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) views
 
 # An own openroad script with this level's settings
 run-script:

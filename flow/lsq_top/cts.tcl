@@ -99,6 +99,31 @@ proc tile_offsets {file} {
 estimate_parasitics -placement
 tile_offsets $build/reports/cts_tile_offsets_tree.txt
 
+# ---- Register tree delay ---------------------------------------------------
+# The builder balanced the tiles' clock pins before their drivers were put
+# in, and the drivers then clocked the tiles' registers 35 to 39 ps after
+# the spine's at SS, where the forward results leave the tiles. The spine's
+# register tree gets buffers at its root until the tiles' mean offset is
+# 10 ps or more ahead, as the tree alone gave it.
+proc mean_tile_offset {} {
+    set offsets [dict values [tile_offset_slow]]
+    set sum 0.0
+    foreach offset $offsets {
+        set sum [expr {$sum + $offset}]
+    }
+    return [expr {$sum / [llength $offsets]}]
+}
+set tile_lead -10.0
+set register_delays 0
+estimate_parasitics -placement
+while {[mean_tile_offset] > $tile_lead && $register_delays < 6} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk_regs -buffer_name register_tree_delay
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+    incr register_delays
+}
+puts [format "register tree: %d delay buffers, tiles' mean offset %+.1f ps at SS" $register_delays [mean_tile_offset]]
+
 # ---- Tile balance ----------------------------------------------------------
 # The builder's macro tree reaches the tiles of the middle rows about 40 ps
 # before those of the end rows. A buffer is put in front of each tile pin

@@ -41,6 +41,12 @@ global_placement -timing_driven -routability_driven -density $density
 # ---- Scan chains -----------------------------------------------------------
 source flow/scripts/stitch.tcl
 
+# ---- Tie cells -------------------------------------------------------------
+# Synthesis gives each constant one tie cell. At the top, two of them drove
+# the 24 bank_id pins of the tiles across 400 um, at up to 1.7 ns of slew.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+
 # ---- Port buffers ----------------------------------------------------------
 # buffer_ports passes over the inputs held by case analysis, so test_mode
 # gets its buffer by hand.
@@ -99,6 +105,12 @@ if {$::env(SCAN_ENABLE_TREE)} {
 # the shift paths get hold repair. Its setup paths count only in shift mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# test_mode is held by case analysis in both modes, which repair_design
+# takes as a constant net to leave alone. Freed here, with no path timed
+# from it, it gets a buffer tree for slew.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 
 # ---- Repair ----------------------------------------------------------------
 # Repair buffers long wires where they run, over a tile too; the legalizer

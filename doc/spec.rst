@@ -715,6 +715,14 @@ tile's clock tree stage sizes them to ``ICGx4_ASAP7_75t_L``, whose enable
 setup is shorter. A whole chain may come out true or inverted, and the scan
 shift simulation reads each chain's parity from the netlist.
 
+At the top, ``scan_en`` reaches about 2,250 SE pins of the spine and the
+tiles over the whole die. It is distributed as a buffered tree: a leaf
+buffer for each 30 um square of SE pins, a branch buffer for each 110 um
+square of leaves, and a port buffer. The tree is kept as built through
+repair, so that hold delay goes only on the port's net, ahead of every SE
+pin alike. Left to repair, the net was buffered along one trunk and its far
+pins lay 75 buffers from the port.
+
 15. Model checking
 ==================
 

@@ -99,12 +99,49 @@ proc tile_offsets {file} {
 estimate_parasitics -placement
 tile_offsets $build/reports/cts_tile_offsets_tree.txt
 
+proc tile_offset_slow {} {
+    set tree [dict get [tile_tree_delay] slow]
+    set mean [mean_clock_arrival clk slow]
+    set offsets {}
+    foreach pin [get_pins u_tile*/clk] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        dict set offsets [get_full_name $pin] [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] + $tree - $mean}]
+    }
+    return $offsets
+}
+
+# ---- Tile balance ----------------------------------------------------------
+# The builder's macro tree reaches the tiles of the middle rows about 40 ps
+# before those of the end rows. A buffer is put in front of each tile pin
+# that lags the latest tile by more than the step, until none does, so
+# that the boundary paths of every tile see the same skew.
+set step 12.0
+for {set round 0} {$round < 4} {incr round} {
+    set offsets [tile_offset_slow]
+    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set early {}
+    dict for {name offset} $offsets {
+        if {$offset < $latest - $step} {
+            lappend early $name
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    foreach name $early {
+        set pin [get_pins $name]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins $pin -buffer_name tile_clock_delay
+    }
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+}
+tile_offsets $build/reports/cts_tile_offsets_balanced.txt
+
 # ---- Register tree delay ---------------------------------------------------
-# The builder balanced the tiles' clock pins before their drivers were put
-# in, and the drivers then clocked the tiles' registers 35 to 39 ps after
-# the spine's at SS, where the forward results leave the tiles. The spine's
-# register tree gets buffers at its root until the tiles' mean offset is
-# 10 ps or more ahead, as the tree alone gave it.
+# The tiles' registers lead the spine's by 10 ps or more at SS, as in the
+# tree of the first routed top, where the forward results leave the tiles.
+# The spine's register tree gets buffers at its root until they do.
 proc mean_tile_offset {} {
     set offsets [dict values [tile_offset_slow]]
     set sum 0.0
@@ -123,45 +160,6 @@ while {[mean_tile_offset] > $tile_lead && $register_delays < 6} {
     incr register_delays
 }
 puts [format "register tree: %d delay buffers, tiles' mean offset %+.1f ps at SS" $register_delays [mean_tile_offset]]
-
-# ---- Tile balance ----------------------------------------------------------
-# The builder's macro tree reaches the tiles of the middle rows about 40 ps
-# before those of the end rows. A buffer is put in front of each tile pin
-# that lags the latest tile by more than the step, until none does, so
-# that the boundary paths of every tile see the same skew.
-proc tile_offset_slow {} {
-    set tree [dict get [tile_tree_delay] slow]
-    set mean [mean_clock_arrival clk slow]
-    set offsets {}
-    foreach pin [get_pins u_tile*/clk] {
-        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        dict set offsets [get_full_name $pin] [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] + $tree - $mean}]
-    }
-    return $offsets
-}
-
-set step 12.0
-for {set round 0} {$round < 4} {incr round} {
-    set offsets [tile_offset_slow]
-    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
-    set early {}
-    dict for {name offset} $offsets {
-        if {$offset < $latest - $step} {
-            lappend early $name
-        }
-    }
-    if {![llength $early]} {
-        break
-    }
-    foreach name $early {
-        set pin [get_pins $name]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -buffer_name tile_clock_delay
-    }
-    detailed_placement -max_displacement $displacement
-    estimate_parasitics -placement
-}
-tile_offsets $build/reports/cts_tile_offsets_balanced.txt
 
 # ---- Repair ----------------------------------------------------------------
 source flow/scripts/hold.tcl

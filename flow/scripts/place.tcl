@@ -58,35 +58,42 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$test_net getName] \
 # ---- Scan enable tree ------------------------------------------------------
 # Left to repair_design, scan_en was buffered along its Steiner trunk and
 # reached the far SE pins through 63 buffers in series. Where the level asks
-# for it, a tree is built ahead of repair instead: a leaf buffer for each
-# square of SE pins, a branch buffer for each larger square of leaves, and
-# a port buffer.
+# for it, a tree is built ahead of repair instead: leaf buffers for each
+# square of SE pins, branch buffers for each larger square of leaves, and a
+# port buffer. A square's pins are split west to east into groups of at most
+# 24, since the south band's registers put up to 150 SE pins in one 30 um
+# square, at 510 ps of slew on one leaf.
 proc buffer_groups {net pitch cell prefix} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set step [expr {$pitch * $dbu}]
-    set groups {}
+    set squares {}
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        dict lappend groups "[expr {int($x / $step)}] [expr {int($y / $step)}]" [list $pin $x $y]
+        dict lappend squares "[expr {int($x / $step)}] [expr {int($y / $step)}]" [list $pin $x $y]
     }
     set count 0
-    dict for {key members} $groups {
+    dict for {key members} $squares {
         if {[llength $members] < 2} {
             continue
         }
-        set pins {}
-        set x 0.0
-        set y 0.0
-        foreach member $members {
-            lassign $member pin pin_x pin_y
-            lappend pins $pin
-            set x [expr {$x + $pin_x}]
-            set y [expr {$y + $pin_y}]
+        set members [lsort -real -index 1 $members]
+        set groups [expr {int(ceil([llength $members] / 24.0))}]
+        set size [expr {int(ceil(double([llength $members]) / $groups))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            set pins {}
+            set x 0.0
+            set y 0.0
+            foreach member [lrange $members $first [expr {$first + $size - 1}]] {
+                lassign $member pin pin_x pin_y
+                lappend pins $pin
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+            insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
+                -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+            incr count
         }
-        set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
-        insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
-            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-        incr count
     }
     return $count
 }

@@ -1,0 +1,80 @@
+Top rebuilt with planned long nets, a scan enable tree and the new grid
+========================================================================
+
+The first routed top missed setup by 70.4 ps at SS (run top-signoff), on
+paths from the tiles' forward hits through the cross-bank pick to the
+south band's forward data registers. Its long spine nets had been left to
+the stock repair: the worst net ran 180 um of wire, mostly on M2 and M3,
+for a 95 um span, and a load-index broadcast ran about 400 um from one
+BUFx6f into ``u_tile4`` at 1.55 ns of slew (run flat-timing). Global route
+had read the same paths as met (+0.6 ps), because the kit's layer values
+are 71 ps optimistic against extraction there (run top-layer-rc).
+
+The top was built again from its floorplan with these changes, each from
+a report line:
+
+- Repeaters at most 150 um apart (``MAX_WIRE_LENGTH``, repair_design's
+  ``-max_wire_length``), the spacing derived in the specification's long
+  spine wires section.
+- Layers assigned by resistance to the tenth of the nets with the least
+  slack in global route (``GROUTE_CRITICAL_NETS = 10``, global_route's
+  ``-critical_nets_percentage`` and ``-resistance_aware``).
+- The layer values fitted to extraction (flow/scripts/layer_rc.tcl) in
+  every stage.
+- A tie cell beside each load. Two tie cells drove the tiles' 24
+  ``bank_id`` pins across 400 um, at up to 1.7 ns of slew once the tiles'
+  views carried their pins' slew limits (run tile-views-boundary).
+- ``test_mode`` freed for repair_design, which took it as a constant net
+  under case analysis and left it at up to 1.68 ns of slew at the tiles.
+- ``scan_en`` built as a tree before repair and kept as built (section 14
+  of the specification), in place of the 75-buffer trunk.
+- A BUFx12f driver beside each tile's clock pin, which the macro tree had
+  reached at 170 ps of slew. The tile balance now steps with BUFx12f
+  buffers, since a BUFx4 in front of the driven pin added about 40 ps and
+  the loop overshot to +35 to +39 ps. The spine's register tree gets a
+  buffer at its root until the tiles lead it by 10 ps or more at SS, as
+  the first top's tree gave.
+- Smaller clock leaves for the spine's registers (16 within 20 um, from 24
+  within 30 um), after two leaves broke the 60 ps clock slew at TT.
+- The rebuilt supply grid (run top-pdn-rebuild).
+
+Global route layer choice
+-------------------------
+
+The layer choice was judged on the first top's clock tree database before
+the rebuild. Global route alone, at three threads, then the estimate with
+the kit's layer values::
+
+    default                                   19 min   setup -210.3 ps at SS (u_tile0 to u_search.fwd_data[11])
+    10% critical, -resistance_aware           32 min   setup   +1.0 ps at SS (disp_valid[0] to u_control)
+
+Regions for the merge rows
+--------------------------
+
+The plan places each row stage of the cross-bank merge beside its own
+tile row. Two tries with placement regions failed, and the rebuild runs
+without them:
+
+- Regions over the spine beside each tile row, holding the cells that take
+  a tile's ``fwd_data`` or ``viol_rob_tag`` pins. The global placer keeps
+  every other cell out of a region, so the rest of the spine had only the
+  south band and the channels, and it diverged (GPL-0305).
+- Strips one strap pitch wide at the spine's centre. A query of the loads
+  of those pins found that 716 of 840 cells take pins of tiles in more
+  than one row, because synthesis folds the OR chain of the merge into
+  gates across rows; only 35, 3, 4 and 82 cells took one row alone. The
+  placer diverged at its first iteration (GPL-0304).
+
+Without regions, the placer put the row gates of the first top beside
+their rows (the worst path's AO32 for row 3 at y = 356 um, in the row at
+331 to 429 um). What is left to place is the cross-row part of the merge,
+which needs the merge kept as a hierarchy in synthesis.
+
+Scan enable tree
+----------------
+
+The first tree grouped the SE pins by 30 um squares alone. At global route
+148 SE pins broke the 320 ps slew limit, up to 509.5 ps on
+``u_control.u_drain.entry_data[107]``, where one leaf drove about 150 pins
+of the south band's registers. That build was stopped in detailed route,
+and each square is now split into leaves of at most 24 pins.

@@ -202,6 +202,7 @@ cts: place
 	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/6_cts.stamp \
 	  --log $(BUILD)/logs/6_cts.log \
 	  --inputs $(BUILD)/5_place.odb $(CONSTRAINTS) $(COMMON_TCL) $(CTS_SCRIPT) flow/scripts/hold.tcl \
+	           flow/scripts/restitch.tcl \
 	  --outputs $(BUILD)/6_cts.odb --vars $(CTS_VARS) --fail-on $(LOG_FAIL) \
 	  -- $(OPENROAD_RUN) $(CTS_SCRIPT)
 	@cat $(BUILD)/reports/cts_summary.txt

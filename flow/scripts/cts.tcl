@@ -169,6 +169,9 @@ foreach last [dict keys [chain_branches]] {
 }
 detailed_placement -max_displacement $displacement
 
+# ---- Scan chains along the tree --------------------------------------------
+source flow/scripts/restitch.tcl
+
 # ---- Port budgets against the tree -----------------------------------------
 # The SDC measures the port delays from the registers' mean clock arrival
 # once the tree is built, so it is read again here.

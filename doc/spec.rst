@@ -455,6 +455,32 @@ S0 to the tile inputs and for the merge and mux from the tile results to S3. In
 ``shift`` the same split gives 8 ns outside and 2 ns inside. Timing across the
 boundary is checked flat by a script of the project.
 
+The minimum input delay is the earliest arrival that the top gives at a tile
+input, measured from the clock at the tile's reference register. It was read
+at FF on the routed top of run top-signoff-grid-fix with the tile's FF view, from
+the top's extracted parasitics and its own constraints, by
+``scripts/tile_input_arrival.tcl`` (run tile-hold-restitch). The earliest data
+edge reached a tile pin 167.2 ps after the latest clock edge at that tile's
+``clk`` pin. In the tile's own constraints the clock pin is reached 20.4 ps
+after the clock source (late) and the reference register 170.8 ps after it
+(early), both at FF on the routed tile of run tile-signoff. The arrival
+therefore equals an input delay of 167.2 + 20.4 - 170.8 = 16.8 ps. The search
+inputs arrive later, the earliest of them (``load_addr``) 218.9 ps after the
+clock pin, which gives 68.5 ps. A margin of at least 15 ps is kept for
+rebuilds of either level, and the delays are set as listed below. Shift mode
+gives the same arrivals and takes the same minimum delays.
+
+=================================================  ===========  ============
+Inputs                                             Earliest     Minimum
+                                                   arrival      input delay
+=================================================  ===========  ============
+Search (``load_`` and ``store_`` search fields)    68.5 ps      50 ps
+Control (allocation, commit, flush, heads, reset)  16.8 ps      0 ps
+=================================================  ===========  ============
+
+The flat timing of the top at FF, rebuilt on a tile with these budgets, is
+the check that they hold.
+
 10.4 Clock crossings
 --------------------
 

@@ -3,12 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/scripts/open.tcl
 read_libraries {slow fast}
-open_design $build/7_2_route.odb
-
-# Functional mode exactly as signed off, with the port budgets on the tree
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
+open_design $build/$::env(ROUTED).odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,14 +24,11 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 # ---- Extracted timing ------------------------------------------------------
-# The kit has one rule set, so every corner reads the same SPEF. It is read
-# for each corner by name: read once, it left fast-corner hold 6 ps off.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_final.spef
-}
+# Functional mode as signed off. The kit has one rule set, so every corner
+# reads the same SPEF. It is read for each corner by name: read once, it
+# left fast-corner hold 6 ps off.
+extract_routed $build/6_final.spef
+read_routed_constraints $build/6_final.spef func
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 1 > $build/reports/final_setup_$corner.txt
@@ -62,8 +54,9 @@ foreach inst [$block getInsts] {
 }
 
 set router_markers 0
-if {[file exists $build/reports/route_drc.rpt]} {
-    set handle [open $build/reports/route_drc.rpt]
+set drc_report $build/reports/[expr {$::env(ROUTED) eq "7_3_eco" ? "eco_drc.rpt" : "route_drc.rpt"}]
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
     set router_markers [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
 }

@@ -5,14 +5,6 @@ source flow/scripts/open.tcl
 read_libraries {slow fast}
 open_design $build/6_cts.odb
 
-# ---- Constraints for repair ------------------------------------------------
-# Port budgets follow the built tree. scan_en stays free as in placement.
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -39,6 +31,16 @@ proc route_globally {} {
         -congestion_report_file $::build/reports/groute_congestion.rpt
 }
 route_globally
+
+# ---- Constraints for repair ------------------------------------------------
+# Port budgets follow the built tree, and their reference register is picked
+# on the routes' parasitics. scan_en stays free as in placement.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ---- Repair on global-route parasitics -------------------------------------
 # After each repair the tile is legalized and routed again from the start.

@@ -10,6 +10,7 @@ file mkdir $build/reports
 # ---- Corners and libraries -------------------------------------------------
 # A stage loads only the corners that it times.
 proc read_libraries {corners} {
+    set ::loaded_corners $corners
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
@@ -59,6 +60,38 @@ proc read_constraints {{mode func}} {
     # analysis; these are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ---- Routed timing ---------------------------------------------------------
+# The SPEF is read at every loaded corner before the constraints and again
+# after them, as sign-off reads it. The port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks when it is read, so it
+# must see the extracted tree: read on the routed database alone it picked
+# another register than sign-off, and port hold read 14 ps worse at FF.
+proc read_spef_corners {spef} {
+    if {[llength $::loaded_corners] > 1} {
+        foreach corner $::loaded_corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+
+# Extraction reorders the database's wires and drops the router's patches,
+# so a session that routes again reads a SPEF extracted in another session.
+proc extract_routed {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+}
+
+proc read_routed_constraints {spef {mode func}} {
+    read_spef_corners $spef
+    set ::clock_tree_built 1
+    read_constraints $mode
+    set_propagated_clock [all_clocks]
+    read_spef_corners $spef
 }
 
 # ---- Stage checks ----------------------------------------------------------

@@ -12,7 +12,7 @@ LEVELS       := lsq_tile lsq_top
 STAGES       := synth floorplan pdn scan place abstract
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check clean))
 
-.PHONY: all tile top check check-bad-input ci model checks picture picture-route cts groute route final gds $(STAGES) $(LEVEL_TARGETS)
+.PHONY: all tile top check check-bad-input ci model checks picture picture-route cts groute route eco final gds $(STAGES) $(LEVEL_TARGETS)
 
 ifeq ($(LEVEL),)
 
@@ -35,7 +35,7 @@ abstract check-bad-input:
 	$(MAKE) LEVEL=lsq_tile $@
 
 # Back end of the tile
-cts groute route final gds:
+cts groute route eco final gds:
 	$(MAKE) LEVEL=lsq_tile $@
 
 # Checks of every landing
@@ -145,7 +145,7 @@ TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB
 endif
 
 # ---- Stages ----------------------------------------------------------------
-.PHONY: tile-views run-script cts groute route final gds views
+.PHONY: tile-views run-script cts groute route eco final gds views
 
 synth:
 	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
@@ -222,15 +222,34 @@ route: groute
 	  --outputs $(BUILD)/7_2_route.odb --vars $(ROUTE_VARS) --fail-on "[ERROR" \
 	  -- $(OPENROAD_RUN) flow/scripts/route.tcl
 
+# Hold and slew repair of the routed database, where the level asks for it.
+# The ECO fails on the router's errors in its own script, since it mends a
+# pin without access (DRT-1231) by routing again.
+export ECO_HOLD_MARGIN ?= 5
+ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN
+ECO_FAIL     := "[ERROR ODB" "[ERROR GRT" "[ERROR RSZ" "[ERROR DPL" "[ERROR EST" "[ERROR RCX" \
+                "[ERROR STA" "[WARNING STA-036" "[WARNING STA-0471]"
+ROUTED       := $(if $(ROUTED_ECO),7_3_eco,7_2_route)
+export ROUTED
+
+eco: route
+	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/7_3_eco.stamp \
+	  --log $(BUILD)/logs/7_3_eco.log \
+	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/hold.tcl \
+	           flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  --outputs $(BUILD)/7_2_route.spef $(BUILD)/7_3_eco.odb --vars $(ECO_VARS) --fail-on $(ECO_FAIL) \
+	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl'
+	@cat $(BUILD)/reports/eco_summary.txt
+
 # A level's own repair of the final database, ahead of the stream
 FINAL_FIX    := $(wildcard flow/$(LEVEL)/final_fix.tcl)
 
-final: route
+final: $(if $(ROUTED_ECO),eco,route)
 	@$(STAGE) --name $(LEVEL)/final --stamp $(BUILD)/6_final.stamp \
 	  --log $(BUILD)/logs/6_final.log \
-	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) \
+	  --inputs $(BUILD)/$(ROUTED).odb $(CONSTRAINTS) $(COMMON_TCL) \
 	           flow/scripts/final.tcl flow/scripts/stream.py $(TILE_GDS) $(FINAL_FIX) \
-	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.gds --vars $(KIT_VARS) --fail-on $(LOG_FAIL) \
+	  --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.gds --vars $(KIT_VARS) ROUTED --fail-on $(LOG_FAIL) \
 	  -- bash -c '$(OPENROAD_RUN) flow/scripts/final.tcl $(if $(FINAL_FIX),&& $(OPENROAD_RUN) $(FINAL_FIX) )&& $(STREAM_PYTHON) flow/scripts/stream.py'
 	@cat $(BUILD)/reports/final_summary.txt
 

@@ -49,3 +49,7 @@ export PLACE_DENSITY_ADDON    = 0.08
 
 # ---- Routing ---------------------------------------------------------------
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# ---- Routed repair ---------------------------------------------------------
+# Hold and slew left after routing are mended by the ECO stage
+export ROUTED_ECO             = 1

@@ -1,32 +1,20 @@
 # ---------------------------------------------------------------------------
-# eco.tcl  Hold and slew ECO on the routed database
+# eco.tcl  Hold and slew repair on the routed database
 # ---------------------------------------------------------------------------
-# Times the routed database on its own extraction, both corners, and mends
-# what the routed timing shows and global route could not see:
-#  - slew, capacitance and fanout limits, by repair_design;
-#  - hold misses between registers (less than ECO_HOLD_MARGIN ps at either
-#    corner), by one or more buffers in front of the failing register pin,
-#    where that pin's setup slack allows. Paths from input ports are left
-#    out: their budget counts from the reference register that the
-#    sign-off's own extraction picks, and this session's picks another, which
-#    read the tile's port hold 14 ps worse at FF than sign-off (run
-#    tile-eco-probe).
 # Every cell that was there before keeps its place: the other cells are
-# locked while the new and resized ones are legalised. Only the nets whose
+# locked while the new and resized ones are legalized. Only the nets whose
 # pins changed or moved lose their wires and are routed again, from an
 # incremental global route. Setup misses are reported, not mended here.
-#
-# Not part of the make chain: on the routed tile its detailed route ended
-# in a segmentation fault (run tile-eco-probe).
 source flow/scripts/open.tcl
 source flow/scripts/hold.tcl
 read_libraries {slow fast}
 open_design $build/7_2_route.odb
 
-set ::clock_tree_built 1
-read_constraints func
-set_propagated_clock [all_clocks]
-# Shift paths get hold repair too, as in the earlier stages
+# ---- Extracted timing ------------------------------------------------------
+# The SPEF comes from a session of its own (extract.tcl), because extraction
+# rewrites the routed wires of the session's database. The ECO routed from
+# such a database once, and the router saw 1.39 million markers and crashed.
+read_routed_constraints $build/7_2_route.spef func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
@@ -41,16 +29,6 @@ if {![grt::have_routes]} {
     error "7_2_route.odb holds no global routes for an incremental route"
 }
 
-# ---- Extracted timing ------------------------------------------------------
-proc extract_and_read {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
 proc timing_line {label} {
     set line [format "%-8s" $label]
     foreach corner {slow fast} {
@@ -59,15 +37,29 @@ proc timing_line {label} {
             [expr {1e12 * [sta::worst_slack_scene $scene max]}] $corner \
             [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
     }
-    set slew [sta::max_slew_violation_count]
-    set cap [sta::max_capacitance_violation_count]
-    append line [format "  slew_pins %d  cap_pins %d" $slew $cap]
+    append line [format "  slew_pins %d  cap_pins %d" \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     return $line
 }
 
-extract_and_read $build/eco_before.spef
+# The port budgets' reference register, against the mean of each corner.
+# Sign-off picks it one corner a session, this session over both.
+sta::worst_slack_cmd max
+set reference [lindex [array get ::clock_arrival::chosen] 1]
+set reference_line [format "%-22s %s" reference [get_full_name $reference]]
+foreach corner {slow fast} {
+    set latency [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk $corner]
+    append reference_line [format "  %s %+.1f ps" $corner \
+        [expr {1e12 * $latency - [mean_clock_arrival clk $corner]}]]
+}
+puts $reference_line
+
 set summary [list [timing_line before]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+        -digits 1 > $build/reports/eco_hold_before_$corner.txt
+}
 
 # ---- Snapshot --------------------------------------------------------------
 set before {}
@@ -94,7 +86,7 @@ foreach scene {fast slow} {
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
                       -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin is_port] || [get_property [get_property $path startpoint] is_port]} {
+        if {[get_property $pin is_port]} {
             continue
         }
         set name [get_full_name $pin]
@@ -127,7 +119,7 @@ foreach line $skipped {
     puts "eco: left $line"
 }
 
-# ---- Legalisation of the new and resized cells only ------------------------
+# ---- Legalization of the new and resized cells only ------------------------
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -172,15 +164,8 @@ dict for {name net} $nets {
     }
 }
 puts "eco: [llength $changed] new, resized or moved cells ($moved moved), [dict size $nets] nets to route again"
-global_route -end_incremental
 
-# ---- Detailed route of the touched nets ------------------------------------
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-set antenna_violations [check_antennas -report_file $build/reports/eco_antennas.txt]
-if {$antenna_violations} {
-    error "$antenna_violations antenna violations after the ECO route"
-}
-
+# Fill goes back ahead of the route, as in the routing stages
 set fill_cells {}
 foreach flavour {L SL R} {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -191,22 +176,51 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 require_supplies
+global_route -end_incremental
+
+# ---- Detailed route --------------------------------------------------------
+# The router can stop on a pin without an access point (DRT-1231) on nets
+# that were not touched. All signal wires then go and the tile is routed
+# again from the kept guides.
+set reroutes 0
+if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    puts "eco: detailed route stopped ($message), every signal wire is routed again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    incr reroutes
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+set antenna_violations [check_antennas -report_file $build/reports/eco_antennas.txt]
+if {$antenna_violations} {
+    error "$antenna_violations antenna violations after the ECO route"
+}
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
 }
 
 # ---- Reports ---------------------------------------------------------------
-extract_and_read $build/eco_after.spef
-lappend summary [timing_line after]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_after.txt
-foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
-        -digits 1 > $build/reports/eco_hold_$corner.txt
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
+        incr hold_buffers
+    }
 }
 set report [open $build/reports/eco_summary.txt w]
 puts $report [join $summary \n]
-puts $report [format "hold_pins %d  hold_buffers %d  left_for_setup %d  changed_cells %d  rerouted_nets %d" \
-    [dict size $failing] $added [llength $skipped] [llength $changed] [dict size $nets]]
+puts $report $reference_line
+puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $margin]
+puts $report [format "%-22s %d" eco_hold_buffers $added]
+puts $report [format "%-22s %d" left_for_setup [llength $skipped]]
+puts $report [format "%-22s %d" changed_cells [llength $changed]]
+puts $report [format "%-22s %d" rerouted_nets [dict size $nets]]
+puts $report [format "%-22s %d" full_reroutes $reroutes]
+puts $report [format "%-22s %d" hold_buffers_total $hold_buffers]
 close $report
 puts [exec cat $build/reports/eco_summary.txt]
 

@@ -42,8 +42,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 set cell_area 0.0
 set count 0
 set fill_area 0.0
+set hold_buffers 0
+set dummy_loads 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
+        incr hold_buffers
+    } elseif {[string match clkload* [$inst getName]]} {
+        incr dummy_loads
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match *SPACER [$master getType]] || [$master getType] eq "CORE_WELLTAP"} {
         set fill_area [expr {$fill_area + $area}]
@@ -75,6 +82,8 @@ puts $report [format "%-22s %.1f um2" fill_and_tap_area $fill_area]
 set core [$block getCoreArea]
 puts $report [format "%-22s %.1f%%" cell_utilization \
     [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+puts $report [format "%-22s %d" hold_buffers $hold_buffers]
+puts $report [format "%-22s %d" dummy_clock_loads $dummy_loads]
 puts $report [format "%-22s %d" router_markers $router_markers]
 puts $report [format "%-22s %d" antenna_violations $antenna_violations]
 close $report

@@ -75,6 +75,59 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ---- Slew on the extracted wires ------------------------------------------
+# repair_design times the nets that it does not touch on its own estimate
+# (EST-0027), which left a 46-load net of the forward pick at 340 ps where
+# the extraction reads it. Each net over the limit on the SPEF first gives
+# its farther half of loads to a buffer set down among them.
+report_check_types -max_slew -violators > $build/reports/eco_slew_before.txt
+set slew_nets {}
+set handle [open $build/reports/eco_slew_before.txt]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+        set net [get_nets -of_objects [get_pins $name]]
+        dict set slew_nets [get_full_name $net] $net
+    }
+}
+close $handle
+
+proc pin_point {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y]
+}
+
+set slew_buffers 0
+dict for {name net} $slew_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set origin [pin_point $driver]
+    set ranked {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set point [pin_point $load]
+        lappend ranked [list [expr {abs([lindex $point 0] - [lindex $origin 0]) + abs([lindex $point 1] - [lindex $origin 1])}] $load $point]
+    }
+    if {[llength $ranked] < 2} {
+        continue
+    }
+    set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+    set x 0.0
+    set y 0.0
+    foreach entry $far {
+        set x [expr {$x + [lindex $entry 2 0]}]
+        set y [expr {$y + [lindex $entry 2 1]}]
+    }
+    set loads [lmap entry $far {lindex $entry 1}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $loads -buffer_name eco_slew
+    set buffer [[sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] \
+        -filter "direction == output"]] getInst]
+    $buffer setLocation [expr {int($x / [llength $far])}] [expr {int($y / [llength $far])}]
+    incr slew_buffers
+}
+puts "eco: [dict size $slew_nets] nets over the slew limit, $slew_buffers split"
+
 # Electrical limits
 repair_design
 
@@ -207,13 +260,14 @@ if {![design_is_routed]} {
 # ---- Reports ---------------------------------------------------------------
 set hold_buffers 0
 foreach inst [$block getInsts] {
-    if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
+    if {[regexp {(^|/)(hold|eco_hold)\d} [$inst getName]]} {
         incr hold_buffers
     }
 }
 set report [open $build/reports/eco_summary.txt w]
 puts $report [join $summary \n]
 puts $report $reference_line
+puts $report [format "%-22s %d (%d split)" slew_nets [dict size $slew_nets] $slew_buffers]
 puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $margin]
 puts $report [format "%-22s %d" eco_hold_buffers $added]
 puts $report [format "%-22s %d" left_for_setup [llength $skipped]]

@@ -46,9 +46,9 @@ set hold_buffers 0
 set dummy_loads 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^(hold|eco_hold)} [$inst getName]]} {
+    if {[regexp {(^|/)(hold|eco_hold)\d} [$inst getName]]} {
         incr hold_buffers
-    } elseif {[string match clkload* [$inst getName]]} {
+    } elseif {[regexp {(^|/)clkload\d} [$inst getName]]} {
         incr dummy_loads
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

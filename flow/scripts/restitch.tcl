@@ -119,7 +119,10 @@ proc clock_parent {net} {
 
 # Flop order of one chain: leaves depth first, the nearest subtree first,
 # and the flops of a leaf nearest first, all from where the order stands.
-proc tree_order {flops start} {
+# The chain ends on the flop nearest its scan_out pin, and every subtree on
+# the way to it is taken last: a chain that ended across the tile left a
+# long wire to the port, which missed output setup.
+proc tree_order {flops start finish} {
     set children [dict create]
     set leaf_flops [dict create]
     set points [dict create]
@@ -152,6 +155,22 @@ proc tree_order {flops start} {
         list [expr {$x / [llength $list]}] [expr {$y / [llength $list]}]
     }]
 
+    set last ""
+    set last_distance Inf
+    foreach inst $flops {
+        set gap [distance $finish [$inst getLocation]]
+        if {$gap < $last_distance} {
+            set last $inst
+            set last_distance $gap
+        }
+    }
+    set final_path {}
+    set net [[$last findITerm CLK] getNet]
+    while {$net ne ""} {
+        lappend final_path [$net getName]
+        set net [clock_parent $net]
+    }
+
     set order {}
     set position $start
     set stack [list $root]
@@ -159,6 +178,10 @@ proc tree_order {flops start} {
         set stack [lassign $stack name]
         if {[dict exists $leaf_flops $name]} {
             set left [dict get $leaf_flops $name]
+            set held [lsearch -exact $left $last]
+            if {$held >= 0} {
+                set left [lreplace $left $held $held]
+            }
             while {[llength $left]} {
                 set best 0
                 set best_distance Inf
@@ -176,6 +199,10 @@ proc tree_order {flops start} {
                 lappend order $inst
                 set position [$inst getLocation]
             }
+            if {$held >= 0} {
+                lappend order $last
+                set position [$last getLocation]
+            }
         }
         if {[dict exists $children $name]} {
             set ranked {}
@@ -183,8 +210,16 @@ proc tree_order {flops start} {
                 lappend ranked [list [distance $position [dict get $centre $child]] $child]
             }
             set next {}
+            set final_child ""
             foreach entry [lsort -real -index 0 $ranked] {
-                lappend next [lindex $entry 1]
+                if {[lindex $entry 1] in $final_path} {
+                    set final_child [lindex $entry 1]
+                } else {
+                    lappend next [lindex $entry 1]
+                }
+            }
+            if {$final_child ne ""} {
+                lappend next $final_child
             }
             set stack [concat $next $stack]
         }
@@ -212,15 +247,18 @@ proc chain_figures {flops start dbu} {
 
 # ---- Stitching -------------------------------------------------------------
 set restitch_report [open $build/reports/scan_restitch.txt w]
-puts $restitch_report [format "%-6s %6s %8s %14s %14s %14s %14s" chain flops leaves \
-    "crossings was" "crossings now" "length was" "length now"]
+puts $restitch_report [format "%-6s %6s %8s %14s %14s %14s %14s %10s %10s" chain flops leaves \
+    "crossings was" "crossings now" "length was" "length now" "end was" "end now"]
 set orphans {}
 dict for {bit chain} $chains {
     set flops [dict get $chain flops]
     set scan_in [$block findBTerm "scan_in\[$bit\]"]
     set box [[lindex [$scan_in getBPins] 0] getBBox]
     set start [list [$box xMin] [$box yMin]]
-    set order [tree_order $flops $start]
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    set finish [list [$box xMin] [$box yMin]]
+    set order [tree_order $flops $start $finish]
     if {[llength $order] != [llength $flops] || [lsort $order] ne [lsort $flops]} {
         error "chain $bit: the new order holds [llength $order] of [llength $flops] flops"
     }
@@ -244,8 +282,10 @@ dict for {bit chain} $chains {
         $tail disconnect
         $tail connect $previous
     }
-    puts $restitch_report [format "%-6d %6d %8d %14d %14d %14.0f %14.0f" $bit [llength $order] $leaves \
-        $crossings_was $crossings_now $length_was $length_now]
+    set end_was [expr {double([distance $finish [[lindex $flops end] getLocation]]) / $dbu}]
+    set end_now [expr {double([distance $finish [[lindex $order end] getLocation]]) / $dbu}]
+    puts $restitch_report [format "%-6d %6d %8d %14d %14d %14.0f %14.0f %10.1f %10.1f" $bit [llength $order] $leaves \
+        $crossings_was $crossings_now $length_was $length_now $end_was $end_now]
 }
 
 # Buffers that drove only scan inputs are left without loads and go

@@ -44,6 +44,7 @@ top-signoff                  signoff      -70.4      --         +5.4      0     
 top-signoff-grid-fix         signoff      -70.4      --         +5.4      0         fails  26,373 cells (65.7%)
 flat-timing                  signoff      -93.4      -2,760     -8.0 FF   --        --     both levels flat
 own-checks-final             final        --         --         --        --        --     --
+tile-hold-restitch           signoff      -32.2      --         +5.3 FF   0         0      3,326.9 cells (71.8%)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -29,15 +29,15 @@ the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -33.4 ps at sign-off (input ports, 452 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route; flat -93.4 ps, with paths into the tiles at -93.2 ps | tile-signoff-record, top-signoff-grid-fix, top-route-shift, flat-timing | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile -8.0 ps at sign-off (18 scan hops); top +5.4 ps at sign-off; flat -8.0 ps at FF (the tile's scan hops in every tile), boundary paths +15.5 ps or more | tile-signoff-record, top-signoff-grid-fix, flat-timing | open at the tile |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route; flat -93.4 ps, with paths into the tiles at -93.2 ps (earlier tile) | tile-hold-restitch, top-signoff-grid-fix, top-route-shift, flat-timing | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,732 ps, hold -8.0 ps at sign-off; top shift mode passes slack at sign-off | tile-signoff, top-signoff-grid-fix | open at the tile |
+| Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
 | SLVT share | at most 25% of cells | tile 2.5% and spine 1.2% of routed cells; at most 25% in each level and the block | own-checks-final | met |
-| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 74.8% of the core after routing | tile-place, tile-signoff | met as synthesized utilization |
-| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 25,618 routed (with 2,502 hold buffers) | tile-signoff | met |
+| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 71.8% of the core after routing | tile-place, tile-hold-restitch | met as synthesized utilization |
+| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,669 routed (with 493 hold buffers) | tile-hold-restitch | met |
 | Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
@@ -66,19 +66,15 @@ Known weaknesses, not yet mended:
   from a feed, against the plan's 5.4 um. The tile's own IR run is fed at one
   pattern of stack sites (u_tile0 for VDD, u_tile5 for VSS), the one that
   leaves the widest gaps; the other seven are not analysed.
-- The flow's own extraction reads port hold at FF up to 14 ps worse than
-  sign-off (its port budget counts from another reference register), so the
-  flow's hold repair adds more buffers than sign-off needs (run
-  tile-eco-probe).
 - Global route estimated the top's long forward-result nets as met; the
   extracted route misses by up to 70.4 ps.
 - Hold repair with scan_en left free built a chain of up to 75 buffers in
   series on scan_en at the top (run own-checks-final).
 - The flat timing script's failure on unannotated drivers that have loads
   has no bad-input case yet; its other failures have (run flat-timing).
-- A hold and slew ECO on the routed database is written but crashed in its
-  detailed route (run tile-eco-probe), so the tile's hold and slew misses
-  stay open.
+- The tile's control inputs keep a minimum input delay of 0 ps (their
+  earliest arrival at the top is 16.8 ps after the reference clock), so
+  their hold buffers cost input setup at SS (run tile-hold-restitch).
 
 Open work, in the order that unblocks most:
 
@@ -89,9 +85,10 @@ Open work, in the order that unblocks most:
 2. Top long spine nets (forward results, load index broadcast): route them
    on the upper vertical layers or repeat them more often, which should
    clear the setup and slew misses and the flat boundary paths.
-3. Tile: hold on 18 scan hops, 7 slew pins and the input-port budget; the
-   ECO on the routed database needs another way through detailed routing
-   (every wire destroyed, guides kept).
+3. Tile: input setup at SS on the control ports and output setup on
+   `drain_addr[44]` and `scan_out[1]` (run tile-hold-restitch); then the
+   top and its flat timing on the rebuilt tile, which prove the tile's new
+   input hold budget.
 4. Top clock slew at TT on the 11 `u_search.load_ahead_s2` clock pins.
 
 ## Documents

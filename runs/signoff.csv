@@ -9,18 +9,18 @@ lsq_tile,bench_virus_load_occupancy_min,64
 lsq_tile,bench_virus_start_ns,1645.2
 lsq_tile,bench_virus_store_occupancy,53.9
 lsq_tile,bench_virus_store_occupancy_min,38
-lsq_tile,cell_area_um2,3468.2
+lsq_tile,cell_area_um2,3326.86
 lsq_tile,core_area_um2,4671.43
 lsq_tile,die_area_um2,4829.48
 lsq_tile,excepted_endpoints,0
 lsq_tile,exceptions,4
-lsq_tile,hold_slack_ns,-0.007953
+lsq_tile,hold_slack_ns,0.005289
 lsq_tile,period_ns,1.176
-lsq_tile,power_mw,6.3027
-lsq_tile,setup_slack_ns,-0.033359
+lsq_tile,power_mw,5.99789
+lsq_tile,setup_slack_ns,-0.032184
 lsq_tile,synth_cells,21947
 lsq_tile,timed_endpoints,11855
-lsq_tile,wire_length_um,204291
+lsq_tile,wire_length_um,200598
 lsq_top,bench_cycles,4399
 lsq_top,bench_load_results_per_cycle,3
 lsq_top,bench_store_results_per_cycle,2

@@ -173,8 +173,14 @@ Endpoint counts are in parentheses. Sign-off ended ``SIGNOFF FAIL lsq_tile
 Hold now passes in both modes and no slew pin is left, so the four pending
 rows for them were removed. The lock failed because the branch's limits
 files predated the locked ones, which add die-area goals. They were taken
-as locked, and the record moved with the smaller tile. Both are settled by
-a second run with ``--record`` (below).
+as locked, and the record moved with the smaller tile. With the pending
+rows renewed, the same tile was signed off once more with the figure
+record (``signoff run signoff/lsq_tile.toml -j 6 --record``, 31 minutes),
+which wrote the 22 figures to runs/signoff.csv::
+
+    OPEN  slack        28 of 30 items passed, 284 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN lsq_tile (not signed off): 26 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The input setup miss is the old one, a little smaller. Its worst paths are
 control inputs, which keep the 0 ps minimum delay and so their hold buffers

@@ -16,8 +16,8 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 The design is not signed off. Both levels are routed with 0 router markers,
 streamed to GDS and signed off in full, with their figures in
-`runs/signoff.csv`. The tile fails on slack and electrical checks (run
-tile-signoff-record). The top fails on drc, slack, clocks, electrical and
+`runs/signoff.csv`. The tile is open on slack alone, with its input and
+output setup misses listed (run tile-hold-restitch). The top fails on drc, slack, clocks, electrical and
 levels (run top-signoff-grid-fix); its drc misses are its supply grid's own
 shapes, which need the grid and the top to be built again. Flat timing
 across the hierarchy has run in both modes at SS and FF (run flat-timing).
@@ -45,7 +45,7 @@ the command.
 | Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 1.036% (7.25 mV) from the bumps, 64.03 mW; combined sum 0.809% (5.66 mV at u_tile7 VSS) | tile-signoff-record, top-signoff-grid-fix | met at virus power, on a grid that still breaks two deck rules |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF FAIL, 24 checks passed, slack and electrical open; top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open | tile-signoff-record, top-signoff-grid-fix | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open | tile-hold-restitch, top-signoff-grid-fix | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one

@@ -48,6 +48,7 @@ tile-views-boundary          views        -70.4      -891.6     --        --    
 top-layer-rc                 groute       -81.8      -661.0     --        --        --     estimate on 7_1_groute.odb
 top-hold-census              final        --         --         --        --        --     --
 top-pdn-rebuild              pdn          --         --         --        --        --     --
+tile-hold-restitch           signoff      -32.2      --         +5.3 FF   0         0      3,326.9 cells (71.8%)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -37,6 +37,10 @@ proc route_globally {} {
     global_route -congestion_iterations 30 -verbose {*}$::critical_args \
         -congestion_report_file $::build/reports/groute_congestion.rpt
 }
+# The critical nets are picked on the tree's placement parasitics
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
 route_globally
 
 # ---- Constraints for repair ------------------------------------------------

@@ -78,3 +78,40 @@ The first tree grouped the SE pins by 30 um squares alone. At global route
 ``u_control.u_drain.entry_data[107]``, where one leaf drove about 150 pins
 of the south band's registers. That build was stopped in detailed route,
 and each square is now split into leaves of at most 24 pins.
+
+Stages
+------
+
+The rebuild ran from the floorplan with nine threads, on the views of the
+tile of run tile-signoff-record as rewritten by run tile-views-boundary
+(commit fc8eb39 for the flow)::
+
+    make LEVEL=lsq_top NUM_CORES=9 final
+
+=====================  ==================================================================
+Stage                  Result
+=====================  ==================================================================
+place                  setup +0.8 ps, hold +9.7 ps (ideal clocks), 20,799 cells, 65.26%;
+                       113 scan_en leaves and 8 branches; 13 min
+cts                    setup +1.3 ps SS, hold +9.2 ps FF, spine mean 591.1 ps SS, 4,060
+                       hold buffers; one register tree delay buffer, tiles 15 to 19 ps
+                       ahead of the spine's mean at SS; 6 min
+groute                 setup +0.7 ps SS, hold +7.3 ps FF, 0 overflow, 0 slew, capacitance
+                       or fanout violations, 25,178 cells, 65.6%, 4,073 hold buffers; 25 min
+route                  running at the time of this record
+=====================  ==================================================================
+
+Against the first top (run top-route-shift), global route began its setup
+repair at -41.8 ps rather than -386 ps, and the stage took 25 minutes
+rather than 94. The spine holds 4,073 hold buffers against 5,712, and
+scan_en reaches its SE pins through at most 8 cells (floorplan check on the
+placed top) against 75. The stage figures use the layer values fitted to
+extraction, which read the first top 11 ps worse than its extraction (run
+top-layer-rc), where the kit's values had read it 71 ps better.
+
+Detailed route is much slower than on the first top: after 46 minutes at
+nine threads it was still in its first pass, where the first top's whole
+first pass took 15 minutes at twelve. The stack arrays of the new grid
+(2,506 stacks with 28 cuts on each of V6 and V7) are the likely cause and
+were not measured apart. Extraction, sign-off and flat timing of the
+rebuilt top have not been run.

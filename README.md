@@ -10,27 +10,30 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Routed top of run top-route-shift (commit 2005eb9): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M7 buses between them](runs/lsq_top_route.png)
+![First routed top, run top-route-shift (commit 2005eb9): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-The design is not signed off. Both levels are routed with 0 router markers,
-streamed to GDS and signed off in full, with their figures in
-`runs/signoff.csv`. The tile is open on slack alone, with its input and
-output setup misses listed (run tile-hold-restitch). The top fails on drc, slack, clocks, electrical and
-levels (run top-signoff-grid-fix); its drc misses are its supply grid's own
-shapes, which need the grid and the top to be built again. Flat timing
-across the hierarchy has run in both modes at SS and FF (run flat-timing).
-Every miss stands in `signoff/pending` with its figure. The RTL is frozen at
-commit a176a0e. Pictures of the routed levels are in
-`runs/lsq_tile_route.png` and `runs/lsq_top_route.png`. Each figure below
-names the run that made it; the records under `runs/` give the commit and
-the command.
+The design is not signed off. The tile is routed and signed off with the
+restitched scan chains, its new input hold budget and the routed-database
+ECO stage: SIGNOFF OPEN, 26 checks passed, slack open on 296 control input
+ports (-32.2 ps) and two outputs (run tile-hold-restitch). The top is being
+built again on the rebuilt supply grid (run top-pdn-rebuild), with
+repeaters at most 150 um apart, layers chosen by resistance for the least
+slack nets, layer values fitted to extraction, a scan_en tree and tile clock
+drivers (run top-spine-rebuild). It has passed global route with setup
++0.7 ps at SS and no slew or capacitance violation; its detailed route was
+still running at commit time. Until it is routed and signed off, the top's
+sign-off figures below are those of the first routed top (run
+top-signoff-grid-fix), on the old grid. Both tops are built on the tile
+before its restitch; no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its figure.
+The RTL is frozen at commit a176a0e. Each figure below names the run that
+made it; the records under `runs/` give the commit and the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); top -70.4 ps at sign-off (tile forward results to the south band's forward data registers, long spine nets routed on M2 and M3 with detours), +0.6 ps at global route; flat -93.4 ps, with paths into the tiles at -93.2 ps (earlier tile) | tile-hold-restitch, top-signoff-grid-fix, top-route-shift, flat-timing | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top +0.7 ps at global route on the fitted layer values; first top -70.4 ps at sign-off (forward results across the spine on M2 and M3), flat -93.4 ps on the earlier tile | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top +7.3 ps at global route; first top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
@@ -38,14 +41,14 @@ the command.
 | SLVT share | at most 25% of cells | tile 2.5% and spine 1.2% of routed cells; at most 25% in each level and the block | own-checks-final | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 71.8% of the core after routing | tile-place, tile-hold-restitch | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,669 routed (with 493 hold buffers) | tile-hold-restitch | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 26,373 routed (5,712 hold buffers) | top-route-shift | synthesized count within the ceiling |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized; rebuilt top 25,178 at global route (4,073 hold buffers), first top 26,373 routed (5,712) | top-spine-rebuild, top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6, top on M2 to M7, both with 0 router markers; top deck: 443 M7 width markers on the supply stacks, 13 M9 width markers on the bump squares | tile-signoff, top-signoff-grid-fix | open at the top |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.348% (2.44 mV at TT) fed at its stack sites, 6.30 mW; top 1.036% (7.25 mV) from the bumps, 64.03 mW; combined sum 0.809% (5.66 mV at u_tile7 VSS) | tile-signoff-record, top-signoff-grid-fix | met at virus power, on a grid that still breaks two deck rules |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; first top on M2 to M7 with 0 markers, its deck found 443 M7 width markers on the supply stacks and 13 M9 width markers on the bump squares; the rebuilt grid has stack landings of 0.544 um and no square, not yet through the deck | tile-hold-restitch, top-signoff-grid-fix, top-pdn-rebuild | open at the top |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.328% fed at its stack sites, 6.00 mW; first top 1.036% (7.25 mV) from the bumps, 64.03 mW, combined sum 0.809% (5.66 mV at u_tile7 VSS) on the old grid and the earlier tile | tile-hold-restitch, top-signoff-grid-fix | met at virus power on the old grid; rebuilt grid not yet analysed |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open | tile-hold-restitch, top-signoff-grid-fix | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; first top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open; rebuilt top not yet signed off | tile-hold-restitch, top-signoff-grid-fix | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one
@@ -61,39 +64,40 @@ router could not clear 332 markers there (run top-route-views).
 
 Known weaknesses, not yet mended:
 
-- The supply grid was rebuilt without bump squares and with narrow stack
-  landings (run top-pdn-rebuild), but only as far as the pdn database. The
-  routed top, its feed points, its IR maps and its deck results still come
-  from the old grid, whose squares left tile straps up to 16.2 um from a
-  feed. The tile's own IR run is fed at one pattern of stack sites, the one
-  that leaves the widest gaps; the other seven are not analysed.
-- Global route estimated the top's long forward-result nets as met; the
-  extracted route misses by up to 70.4 ps.
-- Hold repair with scan_en left free built a chain of up to 75 buffers in
-  series on scan_en at the top (run own-checks-final).
-- The tile's views carry slew and load limits at its pins, and the top on
-  them shows 1,679 tile pins over their slew limit (up to 1,661 ps at SS).
-  The top has not yet been repaired on these views (run tile-views-boundary).
-- The views' clock-to-output arcs take an ideal edge at the tile's clock
-  pin, which the top's tree reaches with 170 ps of slew. Paths out of a tile
-  are 23.0 ps better on the views than flat (run tile-views-boundary).
+- The rebuilt top is judged only up to global route. Its deck, lvs, IR,
+  extracted timing and flat timing are still to run, and its detailed route
+  is several times slower than the first top's, likely from the stack
+  arrays of the new grid (run top-spine-rebuild).
+- The cross-bank merge has no placement region: synthesis folds its OR
+  chain into gates that take several tile rows (716 of 840 gates), and the
+  global placer diverged with regions of either shape (run
+  top-spine-rebuild).
+- The layer values fitted to extraction read the first top 11 ps worse than
+  its extraction, with a spread of 18.6 ps over endpoints (run
+  top-layer-rc).
+- The views' clock-to-output arcs take a sharp edge at the tile's clock pin.
+  The rebuilt top drives each tile's clock pin from a buffer beside it,
+  which gave about 20 ps of slew at placement; the difference to flat
+  timing on it is not yet measured (runs tile-views-boundary,
+  top-spine-rebuild).
 - The tile's control inputs keep a minimum input delay of 0 ps (their
   earliest arrival at the top is 16.8 ps after the reference clock), so
   their hold buffers cost input setup at SS (run tile-hold-restitch).
+- The tile's own IR run is fed at one pattern of stack sites, the one that
+  leaves the widest gaps; the other seven are not analysed.
 
 Open work, in the order that unblocks most:
 
-1. Build the top again from its rebuilt supply grid, generate the feed
-   points again with scripts/power_sources.py, and sign it off; the grid's
-   drc and lvs are judged only there.
-2. Top long spine nets (forward results, load index broadcast): route them
-   on the upper vertical layers or repeat them more often, which should
-   clear the setup and slew misses and the flat boundary paths.
+1. Finish the rebuilt top's route, generate its feed points with
+   scripts/power_sources.py, and sign it off; the grid's drc and lvs are
+   judged only there. Then flat timing and the own checks on it.
+2. Build the top on the rebuilt tile (restitched chains, new input hold
+   budget, ECO stage), which proves the tile's input hold budget in flat
+   timing at FF.
 3. Tile: input setup at SS on the control ports and output setup on
-   `drain_addr[44]` and `scan_out[1]` (run tile-hold-restitch); then the
-   top and its flat timing on the rebuilt tile, which prove the tile's new
-   input hold budget.
-4. Top clock slew at TT on the 11 `u_search.load_ahead_s2` clock pins.
+   `drain_addr[44]` (run tile-hold-restitch).
+4. One `make signoff` from a clean checkout, timed, as the source of the
+   README's figures.
 
 ## Documents
 

@@ -49,7 +49,7 @@ top-layer-rc                 groute       -81.8      -661.0     --        --    
 top-hold-census              final        --         --         --        --        --     --
 top-pdn-rebuild              pdn          --         --         --        --        --     --
 tile-hold-restitch           signoff      -32.2      --         +5.3 FF   0         0      3,326.9 cells (71.8%)
-top-spine-rebuild            groute       +0.7       0          +7.3 FF   0         --     25,178 cells (65.6%)
+top-spine-rebuild            final        -50.2      -645.9     -1.9 FF   0         0      25,178 cells (65.6%)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

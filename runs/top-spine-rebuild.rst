@@ -98,7 +98,11 @@ cts                    setup +1.3 ps SS, hold +9.2 ps FF, spine mean 591.1 ps SS
                        ahead of the spine's mean at SS; 6 min
 groute                 setup +0.7 ps SS, hold +7.3 ps FF, 0 overflow, 0 slew, capacitance
                        or fanout violations, 25,178 cells, 65.6%, 4,073 hold buffers; 25 min
-route                  running at the time of this record
+route                  0 markers after 15 passes (9,433 1,306 743 25 5 5 3 3 3 3 3 2 2 2 0),
+                       65 min
+final                  setup -50.2 ps SS (TNS -645.9 ps), hold +10.2 ps SS, -1.9 ps FF,
+                       46 slew pins over 320 ps (worst 405.8 ps), 0 antenna violations;
+                       2 min
 =====================  ==================================================================
 
 Against the first top (run top-route-shift), global route began its setup
@@ -109,9 +113,33 @@ placed top) against 75. The stage figures use the layer values fitted to
 extraction, which read the first top 11 ps worse than its extraction (run
 top-layer-rc), where the kit's values had read it 71 ps better.
 
-Detailed route is much slower than on the first top: after 46 minutes at
-nine threads it was still in its first pass, where the first top's whole
-first pass took 15 minutes at twelve. The stack arrays of the new grid
-(2,506 stacks with 28 cuts on each of V6 and V7) are the likely cause and
-were not measured apart. Extraction, sign-off and flat timing of the
-rebuilt top have not been run.
+Detailed route took 65 minutes at nine threads, against 62 at twelve for
+the first top; its first pass took 20 minutes against 15.
+
+Extraction reads 50.9 ps worse than global route, where the fitted layer
+values had read the first top 11 ps worse than its extraction. The worst
+path runs from ``u_tile7/fwd_young[0]`` (row 0, east) through the pick's
+select to ``u_search.fwd_data[0]``::
+
+    u_tile7/fwd_young[0]      455.1 ps from the tile's clock pin
+    place13520 BUFx5          8 loads, 33.8 fF, 97.8 ps slew, 41.2 ps of wire after it
+    _17050_ INVx1 (SLVT)      7 loads, 110.0 ps slew
+    _17187_ AND2x2            27.9 fF, 141.6 ps slew, 46.7 ps of wire after it
+    place10327 BUFx10         24 loads, 42.3 fF, 56.8 ps of wire after it
+    _17563_ AO32x2            101.8 ps
+    _17564_ OR4x1             114.4 ps, 146.5 ps slew
+    slack                     -50.2 ps
+
+The select's weak gates drive long wires (an INVx1 with seven loads, an
+AND2x2 into 27.9 fF), which the stage estimates had read as met, so
+repair left them. The misses at FF hold are two input ports
+(``rob_flush_store_index[4]`` and ``rob_flush_load_index[6]``, -1.9 and
+-0.9 ps), and the 46 slew pins sit on nets of up to about 405 ps. Sign-off
+of the rebuilt top was started on this database.
+
+The feed points were generated again from the rebuilt top
+(``python3 scripts/power_sources.py --top build/lsq_top/6_final.odb --tile
+build/lsq_tile/6_final.odb``): 204 VDD and 190 VSS points under 14 and 13
+bumps for the top, and 108 stack sites of each net for the tile's own IR
+run, against 84 to 88 on the old grid. The tile's IR has not been run on
+the new sites.

@@ -10,7 +10,7 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![First routed top, run top-route-shift (commit 2005eb9): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M7 buses between them](runs/lsq_top_route.png)
+![Rebuilt top, run top-spine-rebuild (flow of commit fc8eb39): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
@@ -21,9 +21,10 @@ ports (-32.2 ps) and two outputs (run tile-hold-restitch). The top is being
 built again on the rebuilt supply grid (run top-pdn-rebuild), with
 repeaters at most 150 um apart, layers chosen by resistance for the least
 slack nets, layer values fitted to extraction, a scan_en tree and tile clock
-drivers (run top-spine-rebuild). It has passed global route with setup
-+0.7 ps at SS and no slew or capacitance violation; its detailed route was
-still running at commit time. Until it is routed and signed off, the top's
+drivers (run top-spine-rebuild). It is routed with 0 router markers and
+streamed to GDS; its own extraction reads setup -50.2 ps at SS (the first
+top: -70.4 ps) and hold -1.9 ps at FF on two input ports, with 46 slew pins.
+Its sign-off was running at commit time. Until it is signed off, the top's
 sign-off figures below are those of the first routed top (run
 top-signoff-grid-fix), on the old grid. Both tops are built on the tile
 before its restitch; no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its figure.
@@ -32,8 +33,8 @@ made it; the records under `runs/` give the commit and the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top +0.7 ps at global route on the fitted layer values; first top -70.4 ps at sign-off (forward results across the spine on M2 and M3), flat -93.4 ps on the earlier tile | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top +7.3 ps at global route; first top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top -50.2 ps on the flow's extraction (+0.7 ps at global route on the fitted layer values), on the cross-bank pick's select; first top -70.4 ps at sign-off (forward results across the spine on M2 and M3), flat -93.4 ps on the earlier tile | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top -1.9 ps on the flow's extraction (two rob_flush input ports); first top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
@@ -41,7 +42,7 @@ made it; the records under `runs/` give the commit and the command.
 | SLVT share | at most 25% of cells | tile 2.5% and spine 1.2% of routed cells; at most 25% in each level and the block | own-checks-final | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 71.8% of the core after routing | tile-place, tile-hold-restitch | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,669 routed (with 493 hold buffers) | tile-hold-restitch | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized; rebuilt top 25,178 at global route (4,073 hold buffers), first top 26,373 routed (5,712) | top-spine-rebuild, top-route-shift | synthesized count within the ceiling |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized; rebuilt top 25,178 routed (4,073 hold buffers), first top 26,373 routed (5,712) | top-spine-rebuild, top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; first top on M2 to M7 with 0 markers, its deck found 443 M7 width markers on the supply stacks and 13 M9 width markers on the bump squares; the rebuilt grid has stack landings of 0.544 um and no square, not yet through the deck | tile-hold-restitch, top-signoff-grid-fix, top-pdn-rebuild | open at the top |
@@ -64,10 +65,10 @@ router could not clear 332 markers there (run top-route-views).
 
 Known weaknesses, not yet mended:
 
-- The rebuilt top is judged only up to global route. Its deck, lvs, IR,
-  extracted timing and flat timing are still to run, and its detailed route
-  is several times slower than the first top's, likely from the stack
-  arrays of the new grid (run top-spine-rebuild).
+- The rebuilt top's extraction reads 50.9 ps worse than its global route:
+  weak gates of the cross-bank pick's select drive long wires that the
+  stage estimates read as met (run top-spine-rebuild). Its deck, lvs, IR
+  and flat timing were still to run at commit time.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows (716 of 840 gates), and the
   global placer diverged with regions of either shape (run
@@ -88,9 +89,10 @@ Known weaknesses, not yet mended:
 
 Open work, in the order that unblocks most:
 
-1. Finish the rebuilt top's route, generate its feed points with
-   scripts/power_sources.py, and sign it off; the grid's drc and lvs are
-   judged only there. Then flat timing and the own checks on it.
+1. Sign off the rebuilt top (feed points generated from it with
+   scripts/power_sources.py); the grid's drc and lvs are judged only there.
+   Then flat timing and the own checks on it, and a setup ECO on the pick's
+   select at the routed database.
 2. Build the top on the rebuilt tile (restitched chains, new input hold
    budget, ECO stage), which proves the tile's input hold budget in flat
    timing at FF.

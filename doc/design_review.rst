@@ -19,7 +19,8 @@ model is model/lsq_pipeline.m and the message model is model/lsq_messages.m,
 both Murphi. Flow runs are named by the run that gives the figure. Passed means
 that the bench runs named passed in ``signoff run --only lock,design,bench,mutants``
 at the commit that last changed this table and that ``make model`` passed, and
-done that the flow run named has measured the figure. A run marked planned has
+done that the flow run named has measured the figure, and open that it has
+measured a figure that still misses. A run marked planned has
 not yet been made.
 
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
@@ -144,26 +145,27 @@ not yet been made.
 |         |          | stands. Its disable then leaves bank 5 live  |                                        |                      |         |
 |         |          | beyond a gated bank.                         |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| P1      | high     | Bump landing squares of 16 um drawn on M9    | No square is drawn. Each bump feeds    | top drc and ir at    | planned |
-|         |          | break the deck's 2 um M9 width (13 markers,  | its own net's M9 straps at their       | sign-off of the      |         |
-|         |          | run top-signoff-grid-fix), and cutting the   | points inside its 16 um footprint, and | rebuilt grid         |         |
+| P1      | high     | Bump landing squares of 16 um drawn on M9    | No square is drawn. Each bump feeds    | top drc and ir, run  | done    |
+|         |          | break the deck's 2 um M9 width (13 markers,  | its own net's M9 straps at their       | top-signoff-rebuild  |         |
+|         |          | run top-signoff-grid-fix), and cutting the   | points inside its 16 um footprint, and |                      |         |
 |         |          | other net's M9 straps around each square     | the other net's straps pass under it   |                      |         |
 |         |          | leaves tile straps 10.7 to 16.1 um from a    | uncut (section 13.1).                  |                      |         |
 |         |          | feed.                                        |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| P2      | high     | Via stacks from M6 to M9 land on M7 1.6 um   | Stacks land on M7 within 0.64 um,      | top drc at sign-off  | planned |
-|         |          | wide, against the deck's 0.64 um M7 width    | several side by side where more cut    | of the rebuilt grid  |         |
+| P2      | high     | Via stacks from M6 to M9 land on M7 1.6 um   | Stacks land on M7 0.544 um wide, with  | top drc, run top-    | done    |
+|         |          | wide, against the deck's 0.64 um M7 width    | more cuts in each array where more cut | signoff-rebuild      |         |
 |         |          | (443 markers, run top-signoff-grid-fix).     | area is needed (section 13.1).         |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| P3      | high     | M8 pairs laid without regard to the M6 strap | Each net's M8 runs only over its own   | top lvs and drc at   | planned |
-|         |          | nets let 122 VSS stacks pass through VDD M8, | M6 straps, so the stacks are right by  | sign-off of the      |         |
-|         |          | a supply short (run top-signoff). A removal  | construction and no removal step is    | rebuilt grid         |         |
-|         |          | step after routing hid it.                   | needed (section 13.1).                 |                      |         |
+| P3      | high     | M8 pairs laid without regard to the M6 strap | Each M8 pair runs in a gap between the | top lvs and drc, run | done    |
+|         |          | nets let 122 VSS stacks pass through VDD M8, | M6 pairs, over no M6 strap, so no      | top-signoff-rebuild  |         |
+|         |          | a supply short (run top-signoff). A removal  | stack passes through any M8 strap and  |                      |         |
+|         |          | step after routing hid it.                   | no removal step is needed (section     |                      |         |
+|         |          |                                              | 13.1).                                 |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| P4      | high     | Long spine nets were left to the stock       | Repeaters at most 150 um apart, layers | top sign-off and     | planned |
-|         |          | repair. A load-index broadcast of about 400  | assigned by resistance to the least-   | flat timing of the   |         |
-|         |          | um ran from one BUFx6f with 1.55 ns slew,    | slack nets, and each merge row's cells | rebuilt top          |         |
-|         |          | and forward results ran on M2 and M3 with    | kept beside their tile row (section    |                      |         |
-|         |          | detours (-70.4 ps top, -93.4 ps flat, runs   | 12.4).                                 |                      |         |
-|         |          | top-signoff and flat-timing).                |                                        |                      |         |
+| P4      | high     | Long spine nets were left to the stock       | Repeaters at most 150 um apart and     | top sign-off, run    | open    |
+|         |          | repair. A load-index broadcast of about 400  | layers assigned by resistance to the   | top-signoff-rebuild  |         |
+|         |          | um ran from one BUFx6f with 1.55 ns slew,    | least-slack nets (section 12.4).       | (-50.2 ps)           |         |
+|         |          | and forward results ran on M2 and M3 with    | Regions for the merge rows made the    |                      |         |
+|         |          | detours (-70.4 ps top, -93.4 ps flat, runs   | placer diverge (run top-spine-         |                      |         |
+|         |          | top-signoff and flat-timing).                | rebuild).                              |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+

@@ -31,16 +31,16 @@ lsq_top,bench_virus_load_occupancy_min,64
 lsq_top,bench_virus_start_ns,1645.2
 lsq_top,bench_virus_store_occupancy,53.9
 lsq_top,bench_virus_store_occupancy_min,38
-lsq_top,cell_area_um2,3104.93
+lsq_top,cell_area_um2,3033.68
 lsq_top,core_area_um2,63498.2
 lsq_top,die_area_um2,64748.1
 lsq_top,excepted_endpoints,748
 lsq_top,exceptions,12
-lsq_top,hold_slack_ns,0.00536
+lsq_top,hold_slack_ns,0.000242
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,64.0298
-lsq_top,setup_slack_ns,-0.070417
+lsq_top,power_mw,64.3061
+lsq_top,setup_slack_ns,-0.050169
 lsq_top,synth_cells,15678
 lsq_top,timed_endpoints,20056
-lsq_top,wire_length_um,899234
+lsq_top,wire_length_um,875023

@@ -17,39 +17,40 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 The design is not signed off. The tile is routed and signed off with the
 restitched scan chains, its new input hold budget and the routed-database
 ECO stage: SIGNOFF OPEN, 26 checks passed, slack open on 296 control input
-ports (-32.2 ps) and two outputs (run tile-hold-restitch). The top is being
+ports (-32.2 ps) and two outputs (run tile-hold-restitch). The top was
 built again on the rebuilt supply grid (run top-pdn-rebuild), with
 repeaters at most 150 um apart, layers chosen by resistance for the least
 slack nets, layer values fitted to extraction, a scan_en tree and tile clock
 drivers (run top-spine-rebuild). It is routed with 0 router markers and
-streamed to GDS; its own extraction reads setup -50.2 ps at SS (the first
-top: -70.4 ps) and hold -1.9 ps at FF on two input ports, with 46 slew pins.
-Its sign-off was running at commit time. Until it is signed off, the top's
-sign-off figures below are those of the first routed top (run
-top-signoff-grid-fix), on the old grid. Both tops are built on the tile
-before its restitch; no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its figure.
-The RTL is frozen at commit a176a0e. Each figure below names the run that
+signed off in full (run top-signoff-rebuild): SIGNOFF FAIL, 24 checks
+passed, with drc and clocks failing only on pending rows that no longer had
+a miss under them (since removed), so that it is open on slack (-50.2 ps at
+SS), electrical (42 slew pins) and levels. The deck and lvs pass on the new
+grid, with no repair step after routing, and the top's IR drop is 0.731%.
+The top is built on the tile before its restitch (run
+tile-signoff-record); no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top -50.2 ps on the flow's extraction (+0.7 ps at global route on the fitted layer values), on the cross-bank pick's select; first top -70.4 ps at sign-off (forward results across the spine on M2 and M3), flat -93.4 ps on the earlier tile | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top -1.9 ps on the flow's extraction (two rob_flush input ports); first top +5.4 ps at sign-off; flat -8.0 ps at FF on the earlier tile (its scan hops in every tile), boundary paths +15.5 ps or more | tile-hold-restitch, top-spine-rebuild, top-signoff-grid-fix, flat-timing | met at both levels, flat not run on the rebuilt tile |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top -50.2 ps at sign-off (42 endpoints, the cross-bank pick's select; +0.7 ps at global route on the fitted layer values); first top -70.4 ps; flat -93.4 ps on the first top | tile-hold-restitch, top-signoff-rebuild, top-spine-rebuild, flat-timing | open |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top +0.2 ps at sign-off; flat -8.0 ps at FF on the first top and the earlier tile (its scan hops in every tile) | tile-hold-restitch, top-signoff-rebuild, flat-timing | met at both levels, flat not run on the rebuilt tile |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
 | Forward latency | at most 4 cycles | 4 cycles | bench | met |
-| SLVT share | at most 25% of cells | tile 2.5% and spine 1.2% of routed cells; at most 25% in each level and the block | own-checks-final | met |
+| SLVT share | at most 25% of cells | tile 2.5%, spine 1.0%, block 2.3% of routed cells (rebuilt top on the earlier tile); rebuilt tile 2.7% | top-signoff-rebuild, tile-hold-restitch | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 71.8% of the core after routing | tile-place, tile-hold-restitch | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,669 routed (with 493 hold buffers) | tile-hold-restitch | met |
 | Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized; rebuilt top 25,178 routed (4,073 hold buffers), first top 26,373 routed (5,712) | top-spine-rebuild, top-route-shift | synthesized count within the ceiling |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; first top on M2 to M7 with 0 markers, its deck found 443 M7 width markers on the supply stacks and 13 M9 width markers on the bump squares; the rebuilt grid has stack landings of 0.544 um and no square, not yet through the deck | tile-hold-restitch, top-signoff-grid-fix, top-pdn-rebuild | open at the top |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.328% fed at its stack sites, 6.00 mW; first top 1.036% (7.25 mV) from the bumps, 64.03 mW, combined sum 0.809% (5.66 mV at u_tile7 VSS) on the old grid and the earlier tile | tile-hold-restitch, top-signoff-grid-fix | met at virus power on the old grid; rebuilt grid not yet analysed |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; rebuilt top on M2 to M7 with 0 markers, its deck with 0 markers judged (the first top's grid had 443 M7 and 13 M9 width markers) | tile-hold-restitch, top-signoff-rebuild | met |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | rebuilt top 0.731% (5.12 mV) from its bumps' strap points, 64.31 mW; combined sum 0.908% (6.36 mV at u_tile1 VSS) with the earlier tile's drop at its old feed sites; rebuilt tile 0.328% at the old sites, 6.00 mW | top-signoff-rebuild, tile-hold-restitch | met at virus power; tile not yet run at the new grid's sites |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; first top SIGNOFF FAIL, 24 checks passed, drc, slack, clocks, electrical and levels open; rebuilt top not yet signed off | tile-hold-restitch, top-signoff-grid-fix | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; rebuilt top SIGNOFF FAIL, 24 checks passed, drc and clocks only on stale pending rows (removed), slack, electrical and levels open | tile-hold-restitch, top-signoff-rebuild | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one
@@ -67,8 +68,9 @@ Known weaknesses, not yet mended:
 
 - The rebuilt top's extraction reads 50.9 ps worse than its global route:
   weak gates of the cross-bank pick's select drive long wires that the
-  stage estimates read as met (run top-spine-rebuild). Its deck, lvs, IR
-  and flat timing were still to run at commit time.
+  stage estimates read as met, and a BUFx10 with 80 loads reads 384 ps of
+  slew where global route read it under 320 ps (runs top-spine-rebuild,
+  top-signoff-rebuild).
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows (716 of 840 gates), and the
   global placer diverged with regions of either shape (run
@@ -89,10 +91,9 @@ Known weaknesses, not yet mended:
 
 Open work, in the order that unblocks most:
 
-1. Sign off the rebuilt top (feed points generated from it with
-   scripts/power_sources.py); the grid's drc and lvs are judged only there.
-   Then flat timing and the own checks on it, and a setup ECO on the pick's
-   select at the routed database.
+1. The rebuilt top's setup (-50.2 ps) and slew (42 pins): the routed
+   database's ECO stage, as the tile has it, with setup sizing on the
+   pick's select and the slew splits judged on the extracted wires.
 2. Build the top on the rebuilt tile (restitched chains, new input hold
    budget, ECO stage), which proves the tile's input hold budget in flat
    timing at FF.

@@ -39,8 +39,8 @@ lsq_top,exceptions,12
 lsq_top,hold_slack_ns,0.000242
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,64.3061
-lsq_top,setup_slack_ns,-0.050169
+lsq_top,power_mw,64.3065
+lsq_top,setup_slack_ns,0.000527
 lsq_top,synth_cells,15678
 lsq_top,timed_endpoints,20056
 lsq_top,wire_length_um,875023

@@ -22,20 +22,22 @@ built again on the rebuilt supply grid (run top-pdn-rebuild), with
 repeaters at most 150 um apart, layers chosen by resistance for the least
 slack nets, layer values fitted to extraction, a scan_en tree and tile clock
 drivers (run top-spine-rebuild). It is routed with 0 router markers and
-signed off in full (run top-signoff-rebuild): SIGNOFF FAIL, 24 checks
-passed, with drc and clocks failing only on pending rows that no longer had
-a miss under them (since removed), so that it is open on slack (-50.2 ps at
-SS), electrical (42 slew pins) and levels. The deck and lvs pass on the new
-grid, with no repair step after routing, and the top's IR drop is 0.731%.
-The top is built on the tile before its restitch (run
+signed off in full (run top-signoff-rebuild): the deck and lvs pass on the
+new grid with no repair step after routing, the clock slew at TT is met and
+the top's IR drop is 0.731%. A threshold-swap ECO on the routed database
+then took setup from -50.2 ps to +0.7 ps at SS with 22 LVT cells swapped to
+SLVT and no wire changed (run top-eco-setup), and the top's second sign-off
+(run top-signoff-eco) meets setup and hold. It is open on electrical (41
+slew pins) and levels (the tile that it is built on fails its own
+sign-off). The top is built on the tile before its restitch (run
 tile-signoff-record); no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its
 figure. The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); rebuilt top -50.2 ps at sign-off (42 endpoints, the cross-bank pick's select; +0.7 ps at global route on the fitted layer values); first top -70.4 ps; flat -93.4 ps on the first top | tile-hold-restitch, top-signoff-rebuild, top-spine-rebuild, flat-timing | open |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; rebuilt top +0.2 ps at sign-off; flat -8.0 ps at FF on the first top and the earlier tile (its scan hops in every tile) | tile-hold-restitch, top-signoff-rebuild, flat-timing | met at both levels, flat not run on the rebuilt tile |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); top +0.5 ps at sign-off after the threshold-swap ECO (-50.2 ps before it, -70.4 ps on the first top); flat -4.9 ps at SS on paths out of the tiles (+164.5 ps into them) | tile-hold-restitch, top-signoff-eco, top-eco-setup, top-signoff-rebuild | met at the top, open at the tile and in flat timing |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; top +0.2 ps at sign-off; flat -11.3 ps at FF (the earlier tile's own scan hops and two rob_flush input ports) | tile-hold-restitch, top-signoff-eco | met at both levels, open in flat timing |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
@@ -50,7 +52,7 @@ made it; the records under `runs/` give the commit and the command.
 | Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | rebuilt top 0.731% (5.12 mV) from its bumps' strap points, 64.31 mW; combined sum 0.908% (6.36 mV at u_tile1 VSS) with the earlier tile's drop at its old feed sites; rebuilt tile 0.328% at the old sites, 6.00 mW | top-signoff-rebuild, tile-hold-restitch | met at virus power; tile not yet run at the new grid's sites |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; rebuilt top SIGNOFF FAIL, 24 checks passed, drc and clocks only on stale pending rows (removed), slack, electrical and levels open | tile-hold-restitch, top-signoff-rebuild | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; top SIGNOFF FAIL, 26 checks passed, failed only on a pending row under which nothing failed any more (since removed), open on electrical (41 slew pins) and levels | tile-hold-restitch, top-signoff-eco | open |
 
 Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
 (tile-signoff and the landing runs). A draw on an earlier RTL kept one
@@ -66,11 +68,13 @@ router could not clear 332 markers there (run top-route-views).
 
 Known weaknesses, not yet mended:
 
-- The rebuilt top's extraction reads 50.9 ps worse than its global route:
-  weak gates of the cross-bank pick's select drive long wires that the
-  stage estimates read as met, and a BUFx10 with 80 loads reads 384 ps of
-  slew where global route read it under 320 ps (runs top-spine-rebuild,
-  top-signoff-rebuild).
+- The rebuilt top's extraction read 50.9 ps worse than its global route,
+  and a BUFx10 with 80 loads reads 377 ps of slew where global route read
+  it under 320 ps (runs top-spine-rebuild, top-signoff-rebuild). Setup was
+  mended by threshold swaps alone, because the ECO's incremental route
+  gives rerouted nets no layers by resistance, which made a resizing ECO
+  4.7 ps worse (run top-eco-setup). The swap ECO is run by hand, not yet as
+  a stage of the make chain.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows (716 of 840 gates), and the
   global placer diverged with regions of either shape (run
@@ -78,11 +82,10 @@ Known weaknesses, not yet mended:
 - The layer values fitted to extraction read the first top 11 ps worse than
   its extraction, with a spread of 18.6 ps over endpoints (run
   top-layer-rc).
-- The views' clock-to-output arcs take a sharp edge at the tile's clock pin.
-  The rebuilt top drives each tile's clock pin from a buffer beside it,
-  which gave about 20 ps of slew at placement; the difference to flat
-  timing on it is not yet measured (runs tile-views-boundary,
-  top-spine-rebuild).
+- The views' clock-to-output arcs take a sharp edge at the tile's clock
+  pin. With a driver beside each pin, paths out of the tiles read 5.4 ps
+  worse flat than on the views (23 ps on the first top), and flat setup at
+  SS is -4.9 ps where sign-off reads +0.5 ps (run top-signoff-eco).
 - The tile's control inputs keep a minimum input delay of 0 ps (their
   earliest arrival at the top is 16.8 ps after the reference clock), so
   their hold buffers cost input setup at SS (run tile-hold-restitch).
@@ -91,9 +94,9 @@ Known weaknesses, not yet mended:
 
 Open work, in the order that unblocks most:
 
-1. The rebuilt top's setup (-50.2 ps) and slew (42 pins): the routed
-   database's ECO stage, as the tile has it, with setup sizing on the
-   pick's select and the slew splits judged on the extracted wires.
+1. The top's 41 slew pins: split on the extracted wires with a reroute
+   that keeps the layers chosen by resistance, and the threshold-swap ECO
+   as a stage of the make chain.
 2. Build the top on the rebuilt tile (restitched chains, new input hold
    budget, ECO stage), which proves the tile's input hold budget in flat
    timing at FF.

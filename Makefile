@@ -234,20 +234,27 @@ route: groute
 # The ECO fails on the router's errors in its own script, since it mends a
 # pin without access (DRT-1231) by routing again.
 export ECO_HOLD_MARGIN ?= 5
-ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN
+export ECO_SWAP ?= 0
+ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP
 ECO_FAIL     := "[ERROR ODB" "[ERROR GRT" "[ERROR RSZ" "[ERROR DPL" "[ERROR EST" "[ERROR RCX" \
                 "[ERROR STA" "[WARNING STA-036" "[WARNING STA-0471]"
 ROUTED       := $(if $(ROUTED_ECO),7_3_eco,7_2_route)
+
+# Threshold swaps for setup on the repaired database, where the level asks
+# for them. They change no wire, so they come after the ECO's route.
+SWAP_SCRIPTS := $(if $(filter 1,$(ECO_SWAP)),flow/scripts/swap_find.tcl flow/scripts/swap_apply.tcl)
+SWAP_STEP    := $(if $(filter 1,$(ECO_SWAP)),&& EXTRACT_DB=7_3_eco $(OPENROAD_RUN) flow/scripts/extract.tcl \
+                  && $(OPENROAD_RUN) flow/scripts/swap_find.tcl && $(OPENROAD_RUN) flow/scripts/swap_apply.tcl)
 export ROUTED
 
 eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/7_3_eco.stamp \
 	  --log $(BUILD)/logs/7_3_eco.log \
 	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/hold.tcl \
-	           flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) \
 	  --outputs $(BUILD)/7_2_route.spef $(BUILD)/7_3_eco.odb --vars $(ECO_VARS) --fail-on $(ECO_FAIL) \
-	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl'
-	@cat $(BUILD)/reports/eco_summary.txt
+	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl $(SWAP_STEP)'
+	@cat $(BUILD)/reports/eco_summary.txt $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/reports/eco_swap.txt)
 
 # A level's own repair of the final database, ahead of the stream
 FINAL_FIX    := $(wildcard flow/$(LEVEL)/final_fix.tcl)

@@ -42,16 +42,7 @@ set_input_delay  {*}$outside -max 941   $data_inputs
 set_output_delay {*}$outside -max 941   $data_outputs
 set_output_delay {*}$outside -min 0     $data_outputs
 
-# The routed top's earliest arrival at FF comes 16.8 ps after the reference
-# register's clock on a control input and 68.5 ps after it on a search
-# input. The minimum input delays keep a margin for rebuilds of either level.
-set search_inputs [get_ports {load_valid* load_index* load_addr* load_mask* load_rob_tag*
-                              store_valid* store_index* store_addr* store_mask* store_data* store_rob_tag*}]
-set control_inputs {}
-foreach port $data_inputs {
-    if {$port ni $search_inputs} {
-        lappend control_inputs $port
-    }
-}
-set_input_delay  {*}$outside -min 0     $control_inputs
-set_input_delay  {*}$outside -min 50    $search_inputs
+# The top's paths into the tile have setup to spare and the tile's do not,
+# so hold padding on them belongs to the top. Its repair works on the
+# tile's timing views, whose input hold arcs carry what the tile leaves out.
+set_input_delay  {*}$outside -min 50    $data_inputs

@@ -455,31 +455,30 @@ S0 to the tile inputs and for the merge and mux from the tile results to S3. In
 ``shift`` the same split gives 8 ns outside and 2 ns inside. Timing across the
 boundary is checked flat by a script of the project.
 
-The minimum input delay is the earliest arrival that the top gives at a tile
-input, measured from the clock at the tile's reference register. It was read
-at FF on the routed top of run top-signoff-grid-fix with the tile's FF view, from
-the top's extracted parasitics and its own constraints, by
-``scripts/tile_input_arrival.tcl`` (run tile-hold-restitch). The earliest data
-edge reached a tile pin 167.2 ps after the latest clock edge at that tile's
-``clk`` pin. In the tile's own constraints the clock pin is reached 20.4 ps
-after the clock source (late) and the reference register 170.8 ps after it
-(early), both at FF on the routed tile of run tile-signoff. The arrival
-therefore equals an input delay of 167.2 + 20.4 - 170.8 = 16.8 ps. The search
-inputs arrive later, the earliest of them (``load_addr``) 218.9 ps after the
-clock pin, which gives 68.5 ps. A margin of at least 15 ps is kept for
-rebuilds of either level, and the delays are set as listed below. Shift mode
-gives the same arrivals and takes the same minimum delays.
+Every tile input has a minimum input delay of 50 ps in both modes, measured
+from the clock at the tile's reference register. The top must deliver no
+edge earlier. Hold padding on a path across the edge belongs to the top,
+because the top's paths into the tiles have setup to spare (+164.5 ps at SS
+in the flat timing of run top-signoff-eco) while the tile has 235 ps for the
+pin, its buffer and the setup time. The top's hold repair works on the
+tile's timing views, whose input hold arcs carry the tile's own clock and
+data delays, so the top pads its paths up to the budget. The flat timing of
+both levels at FF is the check that it holds.
 
-=================================================  ===========  ============
-Inputs                                             Earliest     Minimum
-                                                   arrival      input delay
-=================================================  ===========  ============
-Search (``load_`` and ``store_`` search fields)    68.5 ps      50 ps
-Control (allocation, commit, flush, heads, reset)  16.8 ps      0 ps
-=================================================  ===========  ============
+The top's earliest arrivals were read at FF by
+``scripts/tile_input_arrival.tcl`` and turned into input delays with the
+tile's clock pin (20.4 ps, late) and reference register (170.8 ps, early) at
+FF on the routed tile of run tile-signoff. The table below gives them for two
+tops, each built before the top carried the 50 ps budget on its control
+inputs.
 
-The flat timing of the top at FF, rebuilt on a tile with these budgets, is
-the check that they hold.
+=================================================  ================  ================
+Inputs                                             top-signoff-      top-signoff-eco
+                                                   grid-fix
+=================================================  ================  ================
+Search (``load_`` and ``store_`` search fields)    68.5 ps           45.9 ps
+Control (allocation, commit, flush, heads, reset)  16.8 ps           33.9 ps
+=================================================  ================  ================
 
 10.4 Clock crossings
 --------------------

@@ -51,5 +51,7 @@ export PLACE_DENSITY_ADDON    = 0.08
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # ---- Routed repair ---------------------------------------------------------
-# Hold and slew left after routing are mended by the ECO stage
+# Hold and slew left after routing are mended by the ECO stage, then setup
+# by threshold swaps that change no wire
 export ROUTED_ECO             = 1
+export ECO_SWAP               = 1

@@ -67,3 +67,9 @@ export SCAN_ENABLE_TREE       = 1
 export GROUTE_HOLD_MARGIN     = 7
 export GROUTE_INCREMENTAL     = 1
 export GROUTE_CRITICAL_NETS   = 10
+
+# ---- Routed repair ---------------------------------------------------------
+# Slew on the extracted wires and hold are mended by the ECO stage, then
+# setup by threshold swaps that change no wire
+export ROUTED_ECO             = 1
+export ECO_SWAP               = 1

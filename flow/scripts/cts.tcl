@@ -85,10 +85,9 @@ detailed_placement -max_displacement $displacement
 # mean arrival at SS, where the input ports, which have no logic in front of
 # most port registers, missed hold by up to 63 ps. Each such delay chain is
 # cut back, one buffer at a time from the register end, while its registers'
-# mean moves closer to a point 10 ps ahead of the mean at both corners. The
-# lead is for input hold, which loses about 14 ps at FF to the derates on
-# the two unshared branches of the clock.
-set port_lead 10e-12
+# mean moves closer to the mean at both corners. Input hold needs no lead
+# there, since the top delivers every input 50 ps after the clock.
+set port_lead 0.0
 
 proc clock_driver {net} {
     set driver [$net getFirstOutput]

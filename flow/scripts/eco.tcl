@@ -229,7 +229,15 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 require_supplies
-global_route -end_incremental
+
+# The nets routed again keep the layer choice by resistance of the global
+# route stage. Without it the top's rerouted long nets fell to the lower
+# layers and read 4.7 ps worse setup after an ECO.
+set critical_args {}
+if {$::env(GROUTE_CRITICAL_NETS) > 0} {
+    set critical_args [list -critical_nets_percentage $::env(GROUTE_CRITICAL_NETS) -resistance_aware]
+}
+global_route -end_incremental {*}$critical_args
 
 # ---- Detailed route --------------------------------------------------------
 # The router can stop on a pin without an access point (DRT-1231) on nets

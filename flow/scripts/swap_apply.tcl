@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# eco_apply.tcl  Threshold swaps applied to the routed top
+# swap_apply.tcl  Threshold swaps applied to the routed level
 # ---------------------------------------------------------------------------
-read_db $::env(BUILD)/7_2_route.odb
+read_db $::env(BUILD)/7_3_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set handle [open $::env(BUILD)/reports/eco_setup_swaps.txt]
+set handle [open $::env(BUILD)/reports/eco_swaps.txt]
 set count 0
 foreach line [split [string trim [read $handle]] \n] {
     lassign $line name master
@@ -18,6 +18,6 @@ foreach line [split [string trim [read $handle]] \n] {
     incr count
 }
 close $handle
-puts "eco_apply: $count cells swapped"
+puts "swap_apply: $count cells swapped"
 
 write_db $::env(BUILD)/7_3_eco.odb

@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# swap_find.tcl  Threshold swaps that mend setup on a routed level
+# ---------------------------------------------------------------------------
+# A swap keeps the cell's footprint and pins, so the routed wires stand as
+# they are. Resizing and buffering at the routed top rerouted 88 nets off
+# the layers that global route had chosen by resistance, and extraction
+# then read setup 4.7 ps worse than before. The swaps are found here and
+# written to a list, which swap_apply.tcl applies in a session of its own:
+# the incremental global route that the resizer needs drops the detailed
+# wires of every net whose cell changed.
+source flow/scripts/open.tcl
+read_libraries {slow fast}
+open_design $build/7_3_eco.odb
+
+# ---- Extracted timing ------------------------------------------------------
+# The SPEF comes from a session of its own (extract.tcl)
+read_routed_constraints $build/7_3_eco.spef func
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ---- Threshold swaps -------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -sequence "vt_swap" -repair_tns 100
+
+# A faster cell also shortens the hold path through it. A swap that leaves
+# a pin of its cell under 0 ps of hold at either corner goes back.
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] eq $master} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < 0} {
+            replace_cell $name [dict get $before $name]
+            incr reverted
+            break
+        }
+    }
+}
+
+# ---- Swap list -------------------------------------------------------------
+set swaps [open $build/reports/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        error "the swap step added $name, which has no route"
+    }
+    set master [[$inst getMaster] getName]
+    if {[dict get $before $name] ne $master} {
+        puts $swaps "$name $master"
+        incr count
+    }
+}
+close $swaps
+
+set report [open $build/reports/eco_swap.txt w]
+puts $report [format "%-22s %.1f ps" swap_setup_before [expr {1e12 * $setup_before}]]
+puts $report [format "%-22s %.1f ps" swap_setup_after [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $report [format "%-22s %.1f ps" swap_hold_before [expr {1e12 * $hold_before}]]
+puts $report [format "%-22s %.1f ps" swap_hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $report [format "%-22s %d" swaps $count]
+puts $report [format "%-22s %d" swaps_reverted $reverted]
+close $report
+puts [exec cat $build/reports/eco_swap.txt]

@@ -111,6 +111,7 @@ Open work, in the order that unblocks most:
 |---|---|
 | doc/spec.rst | Specification: units, pipeline, queue rules, resizing, clocking, floorplan, power plan |
 | doc/interface.rst | Ports, registers and the outcome of every request that meets another |
+| doc/integration.rst | Integration notes: pins, clocks and resets, port budgets, bumps, scan, ring, timing model and known limits |
 | doc/models.rst | The two Murphi models of the queue protocol and what they found |
 | doc/design_review.rst | Findings of the plan's review, each with its fix and covering test or run |
 | runs/ | Run table and a record of each run that decided something |

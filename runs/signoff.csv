@@ -2,13 +2,15 @@ name,figure,value
 lsq_tile,bench_cycles,4399
 lsq_tile,bench_load_results_per_cycle,3
 lsq_tile,bench_store_results_per_cycle,2
-lsq_tile,bench_virus_drains_per_cycle,0.303
+lsq_tile,bench_virus_drains_per_cycle,0.26
 lsq_tile,bench_virus_end_ns,5173.2
-lsq_tile,bench_virus_load_occupancy,87.4
-lsq_tile,bench_virus_load_occupancy_min,64
+lsq_tile,bench_virus_load_bank_occupancy_min,8
+lsq_tile,bench_virus_load_occupancy,92.1
+lsq_tile,bench_virus_load_occupancy_min,92
 lsq_tile,bench_virus_start_ns,1645.2
-lsq_tile,bench_virus_store_occupancy,53.9
-lsq_tile,bench_virus_store_occupancy_min,38
+lsq_tile,bench_virus_store_bank_occupancy_min,4
+lsq_tile,bench_virus_store_occupancy,60.1
+lsq_tile,bench_virus_store_occupancy_min,60
 lsq_tile,cell_area_um2,3326.86
 lsq_tile,core_area_um2,4671.43
 lsq_tile,die_area_um2,4829.48
@@ -24,13 +26,15 @@ lsq_tile,wire_length_um,200598
 lsq_top,bench_cycles,4399
 lsq_top,bench_load_results_per_cycle,3
 lsq_top,bench_store_results_per_cycle,2
-lsq_top,bench_virus_drains_per_cycle,0.303
+lsq_top,bench_virus_drains_per_cycle,0.26
 lsq_top,bench_virus_end_ns,5173.2
-lsq_top,bench_virus_load_occupancy,87.4
-lsq_top,bench_virus_load_occupancy_min,64
+lsq_top,bench_virus_load_bank_occupancy_min,8
+lsq_top,bench_virus_load_occupancy,92.1
+lsq_top,bench_virus_load_occupancy_min,92
 lsq_top,bench_virus_start_ns,1645.2
-lsq_top,bench_virus_store_occupancy,53.9
-lsq_top,bench_virus_store_occupancy_min,38
+lsq_top,bench_virus_store_bank_occupancy_min,4
+lsq_top,bench_virus_store_occupancy,60.1
+lsq_top,bench_virus_store_occupancy_min,60
 lsq_top,cell_area_um2,3033.68
 lsq_top,core_area_um2,63498.2
 lsq_top,die_area_um2,64748.1

@@ -48,3 +48,6 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 [power]
 workload = "test=virus"
 mode     = "func"
+# Power over the measured window, with every queue full, and not over the fill
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"

@@ -41,9 +41,22 @@ def main():
     for flavour in ("L", "SL", "R"):
         layout.read(f"{platform}/gds/asap7sc7p5t_28_{flavour}_220121a.gds")
 
-    # The top takes each tile's own streamed layout
+    # The top takes each tile's own streamed layout. The tile's file holds
+    # the kit cells and vias that the top already has, and read on top of
+    # them, as a plain read does, it left every shape of those cells twice.
+    # Its other cells are skipped, and only the tile cell, marked as a ghost,
+    # is filled from it.
     if os.environ.get("TILE_GDS"):
-        layout.read(os.environ["TILE_GDS"])
+        tile_layout = kdb.Layout()
+        tile_layout.read(os.environ["TILE_GDS"])
+        for tile_top in tile_layout.top_cells():
+            tile = layout.cell(tile_top.name)
+            if tile is None or not tile.is_empty():
+                sys.exit(f"stream: the top places no empty cell {tile_top.name} for {os.environ['TILE_GDS']}")
+            tile.ghost_cell = True
+        tile_options = kdb.LoadLayoutOptions()
+        tile_options.cell_conflict_resolution = kdb.LoadLayoutOptions.SkipNewCell
+        layout.read(os.environ["TILE_GDS"], tile_options)
 
     final = kdb.Layout()
     final.dbu = layout.dbu

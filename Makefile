@@ -151,7 +151,7 @@ TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB
 endif
 
 # ---- Stages ----------------------------------------------------------------
-.PHONY: tile-views run-script cts groute route eco final gds views
+.PHONY: tile-views run-script cts groute route eco final gds views handoff-sdc
 
 synth:
 	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
@@ -289,6 +289,17 @@ views:
 
 abstract: final
 	@$(MAKE) --no-print-directory views
+
+# Both modes' constraints as plain SDC for the hand-off
+HANDOFF_SDC  := $(foreach mode,func shift,$(BUILD)/views/$(LEVEL)_$(mode).sdc)
+
+handoff-sdc:
+	@$(STAGE) --name $(LEVEL)/handoff-sdc --stamp $(BUILD)/views_sdc.stamp \
+	  --log $(BUILD)/logs/views_sdc.log \
+	  --inputs $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/handoff_sdc.tcl \
+	  --outputs $(HANDOFF_SDC) --vars $(filter-out NUM_CORES,$(KIT_VARS)) --fail-on $(LOG_FAIL) \
+	  -- bash -c 'for mode in func shift; do \
+	       VIEW_MODE=$$mode $(VIEWS_RUN) flow/scripts/handoff_sdc.tcl || exit 1; done'
 
 # The tile's own settings must not inherit the top's exported ones. env -i
 # also drops make's flags, so a dry run passes its -n on by hand.

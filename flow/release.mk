@@ -10,7 +10,7 @@ SIGNOFF_OUT  := build/signoff
 FLAT_OUT     ?= build/checks/flat_timing
 FLAT_THREADS ?= 4
 
-.PHONY: signoff own-checks flat-timing flat-timing-placed views
+.PHONY: signoff own-checks flat-timing flat-timing-placed views views-files views-check
 
 # ===========================================================================
 # Sign-off of every level
@@ -97,26 +97,51 @@ flat-timing flat-timing-placed:
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
-# The top's GDS, abstract and timing models, with the tile's GDS, netlist
-# and parasitics that the top's own files refer to. The views stage writes
-# the LEF and Liberty from the final database, one corner a session.
-VIEWS := build/views
+# The top's GDS with the tiles merged in, its abstract, timing models and
+# constraints of both modes, and the netlists and parasitics of both levels
+# that the top's sign-off run timed. The kit has one extraction rule set, so
+# each level's parasitics serve every corner. views-files reads only files,
+# so that it never starts a level's back end.
+VIEWS        := build/views
+VIEWS_CHECK  := build/checks/views
+VIEW_LEVELS  := lsq_tile lsq_top
+
+# A sign-off run's netlist and parasitics are taken only from the databases
+# that it read
+signed_off = $(RELEASE_PY) -c 'import hashlib, json, sys; \
+  inputs = json.load(open(sys.argv[1]))["inputs"]; \
+  stale = [path for path in sys.argv[2:] if inputs.get(path) != hashlib.sha256(open(path, "rb").read()).hexdigest()]; \
+  sys.exit(f"views: {sys.argv[1]} was not run on this {stale[0]}" if stale else 0)' \
+  $(SIGNOFF_OUT)/$(1)/report.json build/$(1)/6_final.odb build/$(1)/6_final.gds
+
 
 views:
 	$(MAKE) LEVEL=lsq_tile gds
-	$(MAKE) LEVEL=lsq_top gds abstract
+	$(MAKE) LEVEL=lsq_top gds abstract handoff-sdc
+	$(MAKE) --no-print-directory views-files
+
+views-files:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for level in lsq_top lsq_tile; do \
-	  cp build/$$level/6_final.gds $(VIEWS)/$$level.gds && \
-	  cp build/$$level/6_final.v $(VIEWS)/$$level.v && \
-	  cp build/$$level/6_final.spef $(VIEWS)/$$level.spef || exit 1; \
-	done
+	$(foreach level,$(VIEW_LEVELS),$(call signed_off,$(level)) && ) true
+	cp build/lsq_top/6_final.gds $(VIEWS)/lsq_top.gds
 	cp build/lsq_top/views/lsq_top.lef $(VIEWS)/lsq_top.lef
 	for corner in SS TT FF; do \
-	  cp build/lsq_top/views/lsq_top_$$corner.lib $(VIEWS)/lsq_top_$$corner.lib || exit 1; \
+	  cp build/lsq_top/views/lsq_top_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp constraints/lsq_top_func.sdc constraints/lsq_top_shift.sdc $(VIEWS)/
+	for mode in func shift; do \
+	  cp build/lsq_top/views/lsq_top_$$mode.sdc $(VIEWS)/ || exit 1; \
+	done
+	for level in $(VIEW_LEVELS); do \
+	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(VIEWS)/$$level.v && \
+	  cmp $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/TT.spef && \
+	  cmp $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(SIGNOFF_OUT)/$$level/parasitics/FF.spef && \
+	  cp $(SIGNOFF_OUT)/$$level/parasitics/SS.spef $(VIEWS)/$$level.spef || exit 1; \
+	done
 	ls -l $(VIEWS)
+
+# Each view read back once by the tool that will use it
+views-check:
+	$${PYTHON_EXE:-python3} scripts/views_readback.py --views $(VIEWS) --work $(VIEWS_CHECK) --threads $(FLAT_THREADS)
 
 # A first rule here must not become the Makefile's default
 ifeq ($(RELEASE_DEFAULT_GOAL),)

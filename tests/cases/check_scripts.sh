@@ -72,6 +72,21 @@ expect flat_timing_unannotated "flat_timing: FAIL 1 drivers with loads without p
     FLAT_TILE_SPEF=tests/cases/flat_timing_tile.spef FLAT_REPORT=$work/flat_timing.rpt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# Hand-off views: an abstract cut off in a pin against a small stand-in for
+# the database, a layout with one tile left out, and a folder without views
+views=$work/views_bad
+rm -rf $views && mkdir -p $views
+cp tests/cases/views_truncated_top.lef $views/lsq_top.lef
+expect views_truncated_lef "lef      FAIL $views/lsq_top.lef: ODB-0292 LEF data from $views/lsq_top.lef is discarded due to errors" \
+    python3 scripts/views_readback.py --views $views --top-db tests/cases/views_top.def --checks lef \
+    --work $work/views_readback
+${PYTHON_EXE:-python3} tests/cases/views_seven_tiles.py $views > $work/views_seven_tiles_input.log 2>&1
+expect views_seven_tiles "gds      FAIL $views/lsq_top.gds holds 7 lsq_tile instances in lsq_top (parents lsq_top), expected 8" \
+    ${PYTHON_EXE:-python3} scripts/views_readback.py --views $views --tile-gds $views/lsq_tile.gds --checks gds \
+    --work $work/views_readback
+expect views_missing "files    FAIL no file tests/cases/missing/lsq_top.gds" \
+    python3 scripts/views_readback.py --views tests/cases/missing --checks files --work $work/views_readback
+
 expect ir_sum_over "ir_sum: FAIL worst sum 17.00 mV at u_tile5 VSS, 2.429 % of 0.700 V (power corner TT), limit 2.4 % (16.80 mV)" \
     python3 scripts/ir_sum.py --tile-run tests/cases/ir_sum/tile --top-run tests/cases/ir_sum/top_over
 expect ir_sum_unparsed "ir_sum: FAIL tests/cases/ir_sum/top_unparsed/ir/VSS.voltage.csv: unparsed line 5" \

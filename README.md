@@ -86,6 +86,16 @@ Known weaknesses, not yet mended:
   pin. With a driver beside each pin, paths out of the tiles read 5.4 ps
   worse flat than on the views (23 ps on the first top), and flat setup at
   SS is -4.9 ps where sign-off reads +0.5 ps (run top-signoff-eco).
+- The signed-off top GDS holds every shape of the 111 cells that it shares
+  with the tile twice, because the stream read the tile's GDS on top of the
+  kit's cells and vias. The stream now fills only the tile cell, and a GDS
+  streamed again from the same final database passes the read-back, but it
+  is not signed off, so `make views-check` fails (run views-readback).
+- The block's timing model holds the latest clock-to-output of each arc,
+  so hold at its outputs reads up to 34.5 ps at SS and 19.0 ps at FF more
+  optimistic than flat timing. Elsewhere the model is within 0.5 ps of
+  flat, and on the scan ports within the edge rates at the tile pins (run
+  views-readback).
 - The tile's control inputs keep a minimum input delay of 0 ps (their
   earliest arrival at the top is 16.8 ps after the reference clock), so
   their hold buffers cost input setup at SS (run tile-hold-restitch).
@@ -103,7 +113,7 @@ Open work, in the order that unblocks most:
 3. Tile: input setup at SS on the control ports and output setup on
    `drain_addr[44]` (run tile-hold-restitch).
 4. One `make signoff` from a clean checkout, timed, as the source of the
-   README's figures.
+   README's figures, and with it a signed-off GDS from the mended stream.
 
 ## Documents
 
@@ -134,7 +144,8 @@ Other targets:
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing |
-| `make views` | The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
+| `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
+| `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the Liberty models against flat timing of the netlists and SPEF at SS and FF |
 | `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |
 | `make checks` | Scan shift simulation, four-state reset check and SLVT share on both placed levels |
 | `make model` | The two Murphi models (outside CI, needs the Debian package rumur) |

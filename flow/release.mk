@@ -114,7 +114,6 @@ signed_off = $(RELEASE_PY) -c 'import hashlib, json, sys; \
   sys.exit(f"views: {sys.argv[1]} was not run on this {stale[0]}" if stale else 0)' \
   $(SIGNOFF_OUT)/$(1)/report.json build/$(1)/6_final.odb build/$(1)/6_final.gds
 
-
 views:
 	$(MAKE) LEVEL=lsq_tile gds
 	$(MAKE) LEVEL=lsq_top gds abstract handoff-sdc

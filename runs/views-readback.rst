@@ -104,8 +104,12 @@ streamed by the mended script is signed off, so ``make views-check`` fails
 and the miss stands in ``signoff/pending``.
 
 The SDC files were read in OpenSTA on the hand-off netlist and SPEF of the
-top with the tile's Liberty views. Their figures stand beside the sign-off
-run's, whose small gaps come from its own session:
+top with the tile's Liberty views, and each wrote back line for line as
+handed off. Each names one reference register a clock for every corner
+(``u_search.load_ahead_s2[46]`` for ``clk``), where sign-off, one corner a
+session, takes the one nearest the mean at that corner
+(``u_control.u_drain.store_addr[41]`` at SS in its reports). The figures
+differ from sign-off's by less than 0.5 ps:
 
 ======  ======  ==========  ========  ========  ========
 Mode    Corner  Setup WNS   Sign-off  Hold WNS  Sign-off

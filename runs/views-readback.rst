@@ -101,7 +101,7 @@ the same placements and the same set of shapes in every cell, and the
 signed-off GDS differs from the new one only in the 111 cells whose shapes
 it repeats. The signed-off GDS stays in ``build/views`` until a top
 streamed by the mended script is signed off, so ``make views-check`` fails
-and the miss stands in ``signoff/pending``.
+and the miss is listed among the README's known weaknesses.
 
 The SDC files were read in OpenSTA on the hand-off netlist and SPEF of the
 top with the tile's Liberty views, and each wrote back line for line as

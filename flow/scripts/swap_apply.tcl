@@ -14,6 +14,9 @@ foreach line [split [string trim [read $handle]] \n] {
     if {$inst eq "NULL" || $cell eq "NULL"} {
         error "no instance $name or master $master"
     }
+    if {[$cell getWidth] != [[$inst getMaster] getWidth]} {
+        error "$name: $master is not as wide as [[$inst getMaster] getName]"
+    }
     $inst swapMaster $cell
     incr count
 }

@@ -29,13 +29,28 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence "vt_swap" -repair_tns 100
 
-# A faster cell also shortens the hold path through it. A swap that leaves
-# a pin of its cell under 0 ps of hold at either corner goes back.
+# The resizer also takes a larger cell where no faster flavour is left
+# (BUFx6f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL on the tile), which overlaps
+# its neighbours in a database that is not legalized again. Only a change of
+# flavour stays. A faster cell also shortens the hold path through it, so a
+# swap that leaves a pin of its cell under 0 ps of hold at either corner
+# goes back too.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+
 set reverted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict get $before $name] eq $master} {
+    set old [dict get $before $name]
+    if {$old eq $master} {
+        continue
+    }
+    if {[footprint $old] ne [footprint $master]} {
+        replace_cell $name $old
+        incr reverted
         continue
     }
     foreach pin [get_pins -of_objects [get_cells $name]] {

@@ -55,6 +55,7 @@ top-eco-setup                final        +0.7       0          +0.4 FF   0     
 top-signoff-eco              signoff      +0.5       0          +0.2      0         0      25,178 cells (65.6%)
 top-eco-stage                final        +0.5       0          +0.3 FF   0         0      25,186 cells (65.6%)
 bench-virus-full             bench        --         --         --        --        --     --
+tile-input-budget            eco          -4.5       --         +5.0 FF   0         --     3,286.3 cells (70.3%)
 views-readback               views        +0.7       0          +0.35 FF  --        --     hand-off views of top-signoff-eco
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 

@@ -55,6 +55,7 @@ top-eco-setup                final        +0.7       0          +0.4 FF   0     
 top-signoff-eco              signoff      +0.5       0          +0.2      0         0      25,178 cells (65.6%)
 top-eco-stage                final        +0.5       0          +0.3 FF   0         0      25,186 cells (65.6%)
 bench-virus-full             bench        --         --         --        --        --     --
+bench-mutants                bench        --         --         --        --        --     --
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

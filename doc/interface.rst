@@ -236,6 +236,9 @@ youngest by queue position is chosen.
 The load result is given in the table below. A store search presented in the
 same cycle as the load is not among the matching stores. When such a store is
 older than the load and shares a byte with it, the load gets a retry instead.
+The exclusion covers only the new search. The entry of a store searched in an
+earlier cycle holds that search's address, mask and data until the new search
+acts (section 5.1), so in that cycle it still matches at its earlier word.
 
 ==============================================  =======  =========  ===========
 Case                                            fwd_hit  fwd_retry  fwd_data
@@ -258,7 +261,11 @@ equals the store's, its mask shares a byte with the store's and its ROB tag is
 younger than the store's. ``viol_hit`` is set when some load matches, and
 ``viol_rob_tag`` gives the tag of the oldest match by queue position. Loads
 searched in the same cycle as the store are not among the matches. Such a load
-gets a retry when it is younger than the store and shares a byte with it.
+gets a retry when it is younger than the store and shares a byte with it. As
+in 5.3, the exclusion covers only the new search, and a load searched in an
+earlier cycle still matches at the word and mask that its entry holds. A load
+searched again after a retry can therefore get a retry while the store reports
+a violation with the load's tag.
 
 5.5 Idle values
 ---------------
@@ -442,7 +449,12 @@ listed below. Each follows from the rules above.
 ==============================================  ===============================
 Case                                            Outcome
 ==============================================  ===============================
-Load and older store to one word, same cycle    Load retry, no violation
+Load and older store to one word, same cycle,   Load retry, no violation
+load not searched before
+Load searched before and older store to its     Load retry, violation with the
+earlier word, same cycle                        load's tag
+Store searched before at another word, load to  Load sees the store's earlier
+that word in the same cycle                     word
 Store in cycle m, load to the word in m+1       Load sees the store
 Load in cycle m, older store to the word in     Violation with the load's tag
 m+1

@@ -58,6 +58,7 @@ bench-virus-full             bench        --         --         --        --    
 tile-input-budget            eco          -4.5       --         +5.0 FF   0         --     3,286.3 cells (70.3%)
 views-readback               views        +0.7       0          +0.35 FF  --        --     hand-off views of top-signoff-eco
 bench-mutants                bench        --         --         --        --        --     --
+bench-repeat-search          bench        --         --         --        --        --     --
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -194,6 +194,10 @@ stays open until the interface specification states whether the same-cycle
 exclusion covers the op's earlier write. Its RTL reading needs no change
 to the design, only to the reference model's exclusion.
 
+The case was settled in run bench-repeat-search. The interface specification
+now follows the RTL, the reference model's exclusion covers only the new
+search, and the ``forward`` run checks both forms without a plusarg.
+
 5. A second draw
 ----------------
 
@@ -272,6 +276,7 @@ Not run
 -------
 
 Gate-level simulation was not run, so the capture cycles have not been run on
-the synthesized or final netlists. The ``+repeat_search`` case fails and is
-not part of any sign-off run. The figures were not written with
-``--record``. No draw of the top other than the standard one was run.
+the synthesized or final netlists. The ``+repeat_search`` case failed and was
+part of no sign-off run until run bench-repeat-search settled it. The figures
+were not written with ``--record``. No draw of the top other than the standard
+one was run.

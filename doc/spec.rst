@@ -713,9 +713,12 @@ Sum        at every tile instance                                      2.4%
 =========  ==========================================================  =======
 
 The tile's own IR run is fed only at the sites where the top's stacks land on
-its M6 pins, so the M6 run between stacks counts in the tile's share. A script
-of the project adds each tile instance's drop to the top's drop at that
-instance's pins and checks the sum against 2.4%.
+its M6 pins, so the M6 run between stacks counts in the tile's share. The M9
+pairs follow the bump columns and not the tiles, so the mirrored west column
+and the east column see their stacks at different places in the tile's frame.
+The tile is therefore run once for each instance, fed at that instance's own
+sites. A script of the project adds each instance's own drop to the top's drop
+at that instance's pins and checks the sum against 2.4%.
 
 The power-virus workload is the bench run ``test=virus``. All banks are live
 and full, and five searches are issued every cycle with addresses and data

@@ -10,7 +10,7 @@ SIGNOFF_OUT  := build/signoff
 FLAT_OUT     ?= build/checks/flat_timing
 FLAT_THREADS ?= 4
 
-.PHONY: signoff own-checks flat-timing flat-timing-placed views
+.PHONY: signoff own-checks flat-timing flat-timing-placed views ir-maps
 
 # ===========================================================================
 # Sign-off of every level
@@ -93,6 +93,48 @@ flat-timing flat-timing-placed:
 	  done; \
 	done; \
 	exit $$failed
+
+# ===========================================================================
+# IR maps of every tile instance
+# ===========================================================================
+# The tile's own drop is run once for each instance, fed at exactly the sites
+# where the top's stacks land on that instance, by the tile's configuration
+# with only its sources file swapped. The top's run is the one that signoff
+# left in $(SIGNOFF_OUT)/lsq_top. make -j3 IR_THREADS=1 runs three at once.
+IR_OUT     := build/ir
+IR_THREADS ?= 3
+IR_TILES   := $(foreach bank,0 1 2 3 4 5 6 7,u_tile$(bank))
+IR_REPORTS := $(foreach tile,$(IR_TILES),$(SIGNOFF_OUT)/lsq_tile_$(tile)/report.json)
+
+$(IR_OUT)/sources.stamp: build/lsq_top/6_final.odb build/lsq_tile/6_final.odb scripts/power_sources.py
+	@mkdir -p $(IR_OUT)
+	$(RELEASE_PY) scripts/power_sources.py --top build/lsq_top/6_final.odb --tile build/lsq_tile/6_final.odb \
+	  --top-out $(IR_OUT)/lsq_top.sources.toml --tile-out $(IR_OUT)/lsq_tile.sources.toml \
+	  --instance-out $(IR_OUT)/sources --sites $(IR_OUT)/tile_sites.tsv --spine-sites $(IR_OUT)/spine_sites.tsv
+	touch $@
+
+# signoff exits 1 when the tile's own share is exceeded, and the maps and
+# the sum are still wanted then, so the run is judged by ir_sum alone.
+$(SIGNOFF_OUT)/lsq_tile_u_tile%/report.json: $(IR_OUT)/sources.stamp signoff/lsq_tile.toml
+	{ echo "# Generated from signoff/lsq_tile.toml by flow/release.mk: do not edit"; \
+	  echo 'name = "lsq_tile"'; \
+	  sed 's|signoff/lsq_tile.sources.toml|$(IR_OUT)/sources/u_tile$*.sources.toml|' signoff/lsq_tile.toml; \
+	} > $(IR_OUT)/lsq_tile_u_tile$*.toml
+	grep -q 'include.*$(IR_OUT)/sources/u_tile$*.sources.toml' $(IR_OUT)/lsq_tile_u_tile$*.toml
+	start=$$(date +%s); \
+	$(SIGNOFF_CMD) run $(IR_OUT)/lsq_tile_u_tile$*.toml --only ir -j $(IR_THREADS) \
+	  --out $(SIGNOFF_OUT)/lsq_tile_u_tile$* > $(IR_OUT)/lsq_tile_u_tile$*.log 2>&1; \
+	echo "u_tile$* exit $$? in $$(( $$(date +%s) - start )) s" | tee -a $(IR_OUT)/runs.txt
+	test -s $@
+
+ir-maps: $(IR_REPORTS)
+	$(RELEASE_PY) scripts/ir_maps.py --top-run $(SIGNOFF_OUT)/lsq_top \
+	  --instance-runs '$(SIGNOFF_OUT)/lsq_tile_{instance}' --top-sources $(IR_OUT)/lsq_top.sources.toml \
+	  --instance-sources '$(IR_OUT)/sources/{instance}.sources.toml' --spine-sites $(IR_OUT)/spine_sites.tsv \
+	  --spots $(IR_OUT)/hot_spots.txt
+	$(RELEASE_PY) scripts/ir_sum.py --instance-runs '$(SIGNOFF_OUT)/lsq_tile_{instance}' \
+	  --top-run $(SIGNOFF_OUT)/lsq_top > $(IR_OUT)/ir_sum.txt; \
+	status=$$?; cat $(IR_OUT)/ir_sum.txt; exit $$status
 
 # ===========================================================================
 # Hand-off views

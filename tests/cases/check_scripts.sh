@@ -48,7 +48,8 @@ expect floorplan_top_channel "FAIL  channel_1_2                12.000 um, blocke
 # Feed points, written under the work folder so that a pass would not
 # overwrite the committed ones
 sources=(--top-out $work/power_sources/lsq_top.sources.toml --tile-out $work/power_sources/lsq_tile.sources.toml
-         --sites $work/power_sources/tile_sites.tsv)
+         --sites $work/power_sources/tile_sites.tsv --instance-out $work/power_sources/instances
+         --spine-sites $work/power_sources/spine_sites.tsv)
 expect power_sources_square_pin "power_sources: FAIL VDD pin at 17.222 7.190 lies on no VDD M9 strap" \
     python3 scripts/power_sources.py --top tests/cases/power_sources_square_pin.def --lef $tech_lef "${sources[@]}"
 expect power_sources_missing "power_sources: FAIL no database tests/cases/missing.odb" \
@@ -78,6 +79,12 @@ expect ir_sum_unparsed "ir_sum: FAIL tests/cases/ir_sum/top_unparsed/ir/VSS.volt
     python3 scripts/ir_sum.py --tile-run tests/cases/ir_sum/tile --top-run tests/cases/ir_sum/top_unparsed
 expect ir_sum_no_ir "ir_sum: FAIL tests/cases/ir_sum/top_no_ir/report.json has no ir check" \
     python3 scripts/ir_sum.py --tile-run tests/cases/ir_sum/tile --top-run tests/cases/ir_sum/top_no_ir
+# The top in ir_sum/top passes with the one tile run (16.50 mV at u_tile5
+# VDD), and u_tile6's own run adds 3.5 mV more than the others.
+expect ir_sum_instance_over "ir_sum: FAIL worst sum 18.50 mV at u_tile6 VDD, 2.643 % of 0.700 V (power corner TT), limit 2.4 % (16.80 mV); 3.304 % at 1.25 x virus power, limit 3 %" \
+    python3 scripts/ir_sum.py --instance-runs 'tests/cases/ir_sum/instances/{instance}' --top-run tests/cases/ir_sum/top
+expect ir_sum_instance_missing "ir_sum: FAIL no report tests/cases/ir_sum/tile_u_tile0/report.json" \
+    python3 scripts/ir_sum.py --instance-runs 'tests/cases/ir_sum/tile_{instance}' --top-run tests/cases/ir_sum/top
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

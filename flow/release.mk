@@ -114,7 +114,8 @@ $(IR_OUT)/sources.stamp: build/lsq_top/6_final.odb build/lsq_tile/6_final.odb sc
 	touch $@
 
 # signoff exits 1 when the tile's own share is exceeded, and the maps and
-# the sum are still wanted then, so the run is judged by ir_sum alone.
+# the sum are still wanted then, so the run is judged by ir_sum alone. The
+# power check is asked for too, because ir_sum reads its corner from it.
 $(SIGNOFF_OUT)/lsq_tile_u_tile%/report.json: $(IR_OUT)/sources.stamp signoff/lsq_tile.toml
 	{ echo "# Generated from signoff/lsq_tile.toml by flow/release.mk: do not edit"; \
 	  echo 'name = "lsq_tile"'; \
@@ -122,7 +123,7 @@ $(SIGNOFF_OUT)/lsq_tile_u_tile%/report.json: $(IR_OUT)/sources.stamp signoff/lsq
 	} > $(IR_OUT)/lsq_tile_u_tile$*.toml
 	grep -q 'include.*$(IR_OUT)/sources/u_tile$*.sources.toml' $(IR_OUT)/lsq_tile_u_tile$*.toml
 	start=$$(date +%s); \
-	$(SIGNOFF_CMD) run $(IR_OUT)/lsq_tile_u_tile$*.toml --only ir -j $(IR_THREADS) \
+	$(SIGNOFF_CMD) run $(IR_OUT)/lsq_tile_u_tile$*.toml --only power,ir -j $(IR_THREADS) \
 	  --out $(SIGNOFF_OUT)/lsq_tile_u_tile$* > $(IR_OUT)/lsq_tile_u_tile$*.log 2>&1; \
 	echo "u_tile$* exit $$? in $$(( $$(date +%s) - start )) s" | tee -a $(IR_OUT)/runs.txt
 	test -s $@

@@ -53,6 +53,7 @@ top-spine-rebuild            final        -50.2      -645.9     -1.9 FF   0     
 top-signoff-rebuild          signoff      -50.2      -607.1     +0.2      0         0      25,178 cells (65.6%)
 top-eco-setup                final        +0.7       0          +0.4 FF   0         0      25,178 cells (65.6%)
 top-signoff-eco              signoff      +0.5       0          +0.2      0         0      25,178 cells (65.6%)
+ir-maps                      signoff      --         --         --        --        --     IR sum 0.914%
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -13,7 +13,6 @@ import re
 import sys
 import tomllib
 
-import numpy
 import klayout.db as db
 import klayout.lay as lay
 
@@ -155,31 +154,33 @@ def read_sources(path, net):
 
 # ---- Maps -------------------------------------------------------------------
 def drop_grid(rows, reference, origin, size, step):
-    """Largest drop in each bin; NaN where no instance lies."""
+    """Largest drop in each bin, by line and column; None where no instance lies."""
     columns, lines = math.ceil(size[0] / step), math.ceil(size[1] / step)
-    grid = numpy.full((lines, columns), numpy.nan)
+    grid = [[None] * columns for _ in range(lines)]
     for x, y, voltage in rows:
         # A terminal on a bin edge goes to the bin above it, so that rails
         # on row edges do not leave every other line of bins empty.
         i = min(lines - 1, max(0, int((y - origin[1]) / step + 1e-6)))
         j = min(columns - 1, max(0, int((x - origin[0]) / step + 1e-6)))
         drop = abs(voltage - reference)
-        if numpy.isnan(grid[i, j]) or drop > grid[i, j]:
-            grid[i, j] = drop
+        if grid[i][j] is None or drop > grid[i][j]:
+            grid[i][j] = drop
     return grid
+
+
+def largest(grid):
+    return max(value for line in grid for value in line if value is not None)
 
 
 def hot_spots(grid, step, spacing, origin):
     """Bins of greatest drop, each kept only if no kept one lies within spacing."""
-    order = numpy.argsort(numpy.nan_to_num(grid, nan=-1.0), axis=None)[::-1]
+    bins = sorted(((value, i, j) for i, line in enumerate(grid) for j, value in enumerate(line)
+                   if value is not None), reverse=True)
     kept = []
-    for index in order:
-        i, j = numpy.unravel_index(index, grid.shape)
-        if numpy.isnan(grid[i, j]):
-            break
+    for value, i, j in bins:
         x, y = origin[0] + (j + 0.5) * step, origin[1] + (i + 0.5) * step
         if all(math.hypot(x - kx, y - ky) >= spacing for kx, ky, _ in kept):
-            kept.append((x, y, grid[i, j]))
+            kept.append((x, y, value))
         if len(kept) == HOT_SPOTS:
             break
     return kept
@@ -257,16 +258,16 @@ class Sheet:
 
     def grid(self, grid, origin, step, scale, transform):
         """Bins as boxes, runs of one colour along a line merged."""
-        lines, columns = grid.shape
-        for i in range(lines):
+        for i, line in enumerate(grid):
+            columns = len(line)
             j = 0
             while j < columns:
-                value = grid[i, j]
-                key = ("empty", EMPTY) if numpy.isnan(value) else colour(value, scale)
+                value = line[j]
+                key = ("empty", EMPTY) if value is None else colour(value, scale)
                 end = j + 1
                 while end < columns:
-                    other = grid[i, end]
-                    other_key = ("empty", EMPTY) if numpy.isnan(other) else colour(other, scale)
+                    other = line[end]
+                    other_key = ("empty", EMPTY) if other is None else colour(other, scale)
                     if other_key != key:
                         break
                     end += 1
@@ -360,7 +361,7 @@ def main():
         spine = {name: place for name, place in rows.items() if name not in TILES}
         grid = drop_grid(spine.values(), reference, die[:2], (die[2] - die[0], die[3] - die[1]), TOP_BIN)
         top[net] = (grid, nodes, spine, read_sources(args.top_sources, net))
-    top_scale = round_scale(max(max(numpy.nanmax(grid), *nodes.values()) for grid, nodes, _, _ in top.values()))
+    top_scale = round_scale(max(max(largest(grid), *nodes.values()) for grid, nodes, _, _ in top.values()))
 
     sheet = Sheet()
     width = die[2] - die[0]
@@ -388,11 +389,11 @@ def main():
             stack = min(math.hypot(x - sx, y - sy) for sx, sy in spine_sites[net])
             report.append(("top", net, x, y, drop, kinds, worst, bump, stack))
         sheet.frame(x0, 0, x0 + width, die[3] - die[1], 0.6)
-        sheet.text(x0, die[3] - die[1] + 4, f"{net}, spine worst {1e3 * numpy.nanmax(grid):.2f} mV")
+        sheet.text(x0, die[3] - die[1] + 4, f"{net}, spine worst {1e3 * largest(grid):.2f} mV")
     legend_x = 2 * width + 2 * gap
     sheet.legend(legend_x, 0, 160, top_scale, supply)
-    sheet.text(legend_x, 176, f"top share {BUDGET_PCT['top']} %")
-    sheet.text(legend_x, 168, f"= {1e3 * BUDGET_PCT['top'] / 100 * supply:.1f} mV")
+    sheet.text(legend_x, 188, f"top share {BUDGET_PCT['top']} %")
+    sheet.text(legend_x, 180, f"= {1e3 * BUDGET_PCT['top'] / 100 * supply:.1f} mV")
     sheet.save(args.top_png, db.DBox(-4, -4, legend_x + 100, die[3] - die[1] + 14), 1.5)
 
     # Tiles: each instance's own run, drawn as placed at the top
@@ -405,7 +406,7 @@ def main():
             grid = drop_grid(rows.values(), reference, tile_die[:2], tile_size, TILE_BIN)
             sites = read_sources(args.instance_sources.format(instance=name), net)
             tiles[name, net] = (grid, rows, power, sites)
-    tile_scale = round_scale(max(numpy.nanmax(entry[0]) for entry in tiles.values()))
+    tile_scale = round_scale(max(largest(entry[0]) for entry in tiles.values()))
 
     sheet = Sheet()
     pitch_x, pitch_y = tile_size[0] + 8.0, tile_size[1] + 24.0
@@ -426,11 +427,11 @@ def main():
                 report.append((name, net, x, y, drop, kinds, worst, None, stack))
             sheet.frame(x0, y0, x0 + tile_size[0], y0 + tile_size[1], 0.3)
             sheet.text(x0, y0 + tile_size[1] + 8, f"{name} {net} {ORIENT_NAMES.get(orient, orient)}")
-            sheet.text(x0, y0 + tile_size[1] + 2, f"worst {1e3 * numpy.nanmax(grid):.2f} mV")
+            sheet.text(x0, y0 + tile_size[1] + 2, f"worst {1e3 * largest(grid):.2f} mV")
     legend_x = len(TILES) * pitch_x + 4
     sheet.legend(legend_x, 0, 120, tile_scale, supply)
-    sheet.text(legend_x, 136, f"tile share {BUDGET_PCT['tile']} %")
-    sheet.text(legend_x, 130, f"= {1e3 * BUDGET_PCT['tile'] / 100 * supply:.1f} mV")
+    sheet.text(legend_x, 146, f"tile share {BUDGET_PCT['tile']} %")
+    sheet.text(legend_x, 140, f"= {1e3 * BUDGET_PCT['tile'] / 100 * supply:.1f} mV")
     sheet.save(args.tiles_png, db.DBox(-3, -3, legend_x + 72, len(NETS) * pitch_y), 2.4)
 
     # Hot spots, each with the cells around it

@@ -49,7 +49,7 @@ made it; the records under `runs/` give the commit and the command.
 | Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; rebuilt top on M2 to M7 with 0 markers, its deck with 0 markers judged (the first top's grid had 443 M7 and 13 M9 width markers) | tile-hold-restitch, top-signoff-rebuild | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | rebuilt top 0.731% (5.12 mV) from its bumps' strap points, 64.31 mW; combined sum 0.908% (6.36 mV at u_tile1 VSS) with the earlier tile's drop at its old feed sites; rebuilt tile 0.328% at the old sites, 6.00 mW | top-signoff-rebuild, tile-hold-restitch | met at virus power; tile not yet run at the new grid's sites |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | rebuilt top 0.731% (5.12 mV) from its bumps' strap points, 64.31 mW; tile under it 2.22 to 2.65 mV (0.318% to 0.378%) in its own run at each instance's stack sites; combined sum 0.914% (6.40 mV at u_tile6 VSS), 1.143% at 1.25 x; rebuilt tile 0.328% at the old sites, 6.00 mW | top-signoff-rebuild, ir-maps, tile-hold-restitch | met at every instance at virus power and at 1.25 x; rebuilt tile not yet run at the new grid's sites |
 | Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
 | Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; top SIGNOFF FAIL, 26 checks passed, failed only on a pending row under which nothing failed any more (since removed), open on electrical (41 slew pins) and levels | tile-hold-restitch, top-signoff-eco | open |
@@ -89,8 +89,11 @@ Known weaknesses, not yet mended:
 - The tile's control inputs keep a minimum input delay of 0 ps (their
   earliest arrival at the top is 16.8 ps after the reference clock), so
   their hold buffers cost input setup at SS (run tile-hold-restitch).
-- The tile's own IR run is fed at one pattern of stack sites, the one that
-  leaves the widest gaps; the other seven are not analysed.
+- `make signoff` still adds the tile's one run of record to the top's drop
+  at each instance; the sum over each instance's own run is `make ir-maps`,
+  outside it (run ir-maps). The IR hot spots found there (clock buffers
+  bunched over the store search registers and at the clock root, rail
+  stubs at the spine's edges) are listed with fixes, none applied.
 
 Open work, in the order that unblocks most:
 
@@ -134,6 +137,7 @@ Other targets:
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing |
 | `make views` | The block's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views` |
+| `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |
 | `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |
 | `make checks` | Scan shift simulation, four-state reset check and SLVT share on both placed levels |
 | `make model` | The two Murphi models (outside CI, needs the Debian package rumur) |

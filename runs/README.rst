@@ -59,6 +59,7 @@ tile-input-budget            eco          -4.5       --         +5.0 FF   0     
 views-readback               views        +0.7       0          +0.35 FF  --        --     hand-off views of top-signoff-eco
 bench-mutants                bench        --         --         --        --        --     --
 bench-repeat-search          bench        --         --         --        --        --     --
+ir-maps                      signoff      --         --         --        --        --     IR sum 0.914%
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -83,3 +83,37 @@ Global route: cell utilization       71.2%                70.3%
 ECO: setup WNS at SS before swaps    -33.1 ps             -4.7 ps
 Detailed route                       55 min, 6 threads    45 min, 8 threads
 ===================================  ===================  ===================
+
+Clean build, routed tile
+------------------------
+
+The second clean build (commit 981c1ea, ``make signoff NUM_CORES=12``)
+took the tile through its final stage::
+
+    eco     before  setup_slow -5.6 ps  hold_fast -3.2 ps  slew_pins 29
+            slew_nets 1 (1 split), hold_pins 6 under 5 ps, eco_hold_buffers 7
+            swap_setup_before -5.6 ps   swap_setup_after -4.2 ps   swaps 51, 4 reverted
+    final   setup_wns_slow -4.2 ps (TNS -58.7 ps)  hold_wns_fast +6.1 ps
+            hold_buffers 24  cell_utilization 70.4%  router_markers 0
+
+The worst paths are port registers again, now without hold buffers:
+``load_valid[1]`` reaches ``load_valid_s1[1]`` through two buffers and an
+``AND3x1`` (116 ps), and ``store_valid[0]`` fans out to the enables of the
+store input registers. Their clock comes 295.0 ps after the source at SS
+(early), where the reference register's comes 360.1 ps after it (late).
+Without the derates the port branch is 32.5 ps ahead of the reference at
+SS, where the tree stage, on placement parasitics, put it 1.1 ps ahead.
+The gated entry branches are therefore about 30 ps slower once routed than
+the tree stage's estimate of them, and the port branch, built to that
+estimate, is early by that much.
+
+A third attempt sized and buffered for setup in the ECO
+(``repair_timing -setup -skip_gate_cloning`` ahead of the hold step) on a
+copy of this tile's routed database. It moved the estimate from -5.6 ps to
+-4.6 ps with 49 resized cells and 3 buffers, but legalizing them moved 19
+cells, 100 nets were routed again, and the extraction then read -22.6 ps.
+The step was not kept.
+
+The remaining miss is to be mended where it arises: the port branch must
+be balanced on routed clock parasitics, or the tree stage's estimate of the
+gated branches brought within a few ps of their extraction.

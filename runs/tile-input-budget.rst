@@ -114,6 +114,13 @@ copy of this tile's routed database. It moved the estimate from -5.6 ps to
 cells, 100 nets were routed again, and the extraction then read -22.6 ps.
 The step was not kept.
 
-The remaining miss is to be mended where it arises: the port branch must
-be balanced on routed clock parasitics, or the tree stage's estimate of the
-gated branches brought within a few ps of their extraction.
+The same branch also clocks the output registers. On the final database
+of this build, read with its SPEF in both corners, output setup at SS is
++5.4 ps at its worst (``fwd_data[78]``), input hold at FF +11.4 ps and
+output hold at FF +37.0 ps. Moving the whole branch later would trade the
+input miss for an output miss of about the same size, so the branch is at
+its best place as one branch. The fix is to clock the two kinds apart:
+the input registers later than the output registers, with buffers inserted
+at the input registers' clock pins after the tree, and the common chain
+cut back by as much. Input hold at FF then takes a larger minimum delay
+from the top, which has the setup to give it. This has not been built.

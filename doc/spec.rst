@@ -71,7 +71,9 @@ search presented in m+1 or later and by none presented earlier, as the interface
 specification requires in section 5.1. A load and a store searched in the same
 cycle compare against the entries at the same time and cannot see each other
 there. The spine compares each such pair directly and gives the load a retry
-when the store is older and shares a byte with it.
+when the store is older and shares a byte with it. An op searched again sees
+only its new search excluded: its entry, as an earlier search wrote it, still
+takes part in the other searches of that cycle.
 
 ROB tags are 9 bits, an 8-bit index with a wrap bit on top, and the age rule is
 the package function ``tag_older``. The rule holds only between ops that are

@@ -60,6 +60,7 @@ views-readback               views        +0.7       0          +0.35 FF  --    
 bench-mutants                bench        --         --         --        --        --     --
 bench-repeat-search          bench        --         --         --        --        --     --
 ir-maps                      signoff      --         --         --        --        --     IR sum 0.914%
+tile-input-skew              groute       -0.4       -0.5       -9.9      0         --     3,336.7 cells (71.4%), 747 hold buffers
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

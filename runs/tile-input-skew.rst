@@ -1,7 +1,7 @@
 Tile input registers clocked later: an attempt at the tile's input setup
 ========================================================================
 
-Run on branch ``split`` (commit e26abb2), from the placed tile of the clean
+Run on branch ``split-skew`` (commit e26abb2), from the placed tile of the clean
 build of commit aa2c04b, through the tree stage and global route only, at
 3 threads (the stamps of NUM_CORES = 12 kept, so that placement was not
 run again). The flow change is not on main.

@@ -235,7 +235,8 @@ route: groute
 # pin without access (DRT-1231) by routing again.
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SWAP ?= 0
-ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP
+export ECO_LEAF_FLAVOUR ?= 0
+ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP ECO_LEAF_FLAVOUR
 ECO_FAIL     := "[ERROR ODB" "[ERROR GRT" "[ERROR RSZ" "[ERROR DPL" "[ERROR EST" "[ERROR RCX" \
                 "[ERROR STA" "[WARNING STA-036" "[WARNING STA-0471]"
 ROUTED       := $(if $(ROUTED_ECO),7_3_eco,7_2_route)

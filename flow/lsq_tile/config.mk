@@ -55,3 +55,6 @@ export ROUTING_LAYER_ADJUSTMENT = 0.25
 # by threshold swaps that change no wire
 export ROUTED_ECO             = 1
 export ECO_SWAP               = 1
+# Leaf buffers of registers that miss capture setup, where the paths that
+# they launch have room, take the slower flavour of the same cell
+export ECO_LEAF_FLAVOUR       = 1

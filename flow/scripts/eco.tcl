@@ -61,6 +61,76 @@ foreach corner {slow fast} {
         -digits 1 > $build/reports/eco_hold_before_$corner.txt
 }
 
+# ---- Clock leaves of capture misses, by flavour ----------------------------
+# A register's capture edge can come a few ps later, where the paths that it
+# launches have room, by a slower flavour of the same leaf buffer: same
+# footprint, same pins, so its wires stay. The tile's input registers behind
+# the valid ports' enable fanout missed setup by 4.2 ps, and a buffer of
+# their own below the leaf (15 to 30 ps) cost 730 hold buffers (run
+# tile-input-skew); RVT in place of LVT adds about 5 ps at SS on a leaf.
+# A leaf qualifies when it drives register clock pins only, some of them
+# miss the setup target, and every path that its registers launch keeps
+# the launch margin. Hold left under the margin is padded below.
+set leaf_swaps {}
+if {$::env(ECO_LEAF_FLAVOUR)} {
+    set leaf_target 2.0
+    set leaf_launch 20.0
+    set capture_pins {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $leaf_target \
+                      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend capture_pins [get_full_name [get_property $path endpoint]]
+    }
+    set leaves [dict create]
+    foreach name $capture_pins {
+        set pin [get_pins $name]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set leaf_net [get_nets -of_objects $clock_pin]
+        set driver [get_pins -of_objects $leaf_net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        dict set leaves [get_full_name [get_cells -of_objects $driver]] [get_full_name $leaf_net]
+    }
+    dict for {leaf net_name} $leaves {
+        set inst [$block findInst $leaf]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx.*_ASAP7_75t_L$} $master]} {
+            continue
+        }
+        set slower [[ord::get_db] findMaster [regsub {_L$} $master _R]]
+        if {$slower eq "NULL"} {
+            continue
+        }
+        set launch 1e9
+        set registers_only 1
+        foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            if {[get_name $load] ne "CLK" || ![string match SDF* [get_property [get_cells -of_objects $load] ref_name]]} {
+                set registers_only 0
+                break
+            }
+            foreach path [find_timing_paths -from $load -path_delay max -scenes slow] {
+                set launch [expr {min($launch, [get_property $path slack])}]
+            }
+        }
+        if {!$registers_only || $launch < $leaf_launch} {
+            continue
+        }
+        $inst swapMaster $slower
+        lappend leaf_swaps "$leaf $master"
+    }
+    puts "eco: [dict size $leaves] leaves with capture misses, [llength $leaf_swaps] made slower"
+    foreach line $leaf_swaps {
+        puts "eco: slower leaf $line"
+    }
+    lappend summary [timing_line leaves]
+}
+
 # ---- Snapshot --------------------------------------------------------------
 set before {}
 foreach inst [$block getInsts] {
@@ -276,6 +346,7 @@ set report [open $build/reports/eco_summary.txt w]
 puts $report [join $summary \n]
 puts $report $reference_line
 puts $report [format "%-22s %d (%d split)" slew_nets [dict size $slew_nets] $slew_buffers]
+puts $report [format "%-22s %d" slower_leaves [llength $leaf_swaps]]
 puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $margin]
 puts $report [format "%-22s %d" eco_hold_buffers $added]
 puts $report [format "%-22s %d" left_for_setup [llength $skipped]]

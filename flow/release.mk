@@ -7,6 +7,8 @@ SIGNOFF_CMD  ?= signoff
 STA          ?= sta
 RELEASE_PY   ?= python3
 SIGNOFF_OUT  := build/signoff
+# --record writes the run's figures to runs/signoff.csv, to be committed
+SIGNOFF_ARGS ?=
 FLAT_OUT     ?= build/checks/flat_timing
 FLAT_THREADS ?= 4
 
@@ -28,9 +30,9 @@ signoff:
 	$(MAKE) LEVEL=lsq_top gds || echo top_gds >> $(MISSES)
 	$(RELEASE_PY) scripts/power_sources.py --top build/lsq_top/6_final.odb --tile build/lsq_tile/6_final.odb \
 	  || echo power_sources >> $(MISSES)
-	$(SIGNOFF_CMD) run signoff/lsq_tile.toml --out $(SIGNOFF_OUT)/lsq_tile || echo signoff_tile >> $(MISSES)
+	$(SIGNOFF_CMD) run signoff/lsq_tile.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_tile || echo signoff_tile >> $(MISSES)
 	$(call verdict,$(SIGNOFF_OUT)/lsq_tile) || echo verdict_tile >> $(MISSES)
-	$(SIGNOFF_CMD) run signoff/lsq_top.toml --out $(SIGNOFF_OUT)/lsq_top || echo signoff_top >> $(MISSES)
+	$(SIGNOFF_CMD) run signoff/lsq_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || echo signoff_top >> $(MISSES)
 	$(call verdict,$(SIGNOFF_OUT)/lsq_top) || echo verdict_top >> $(MISSES)
 	$(MAKE) --no-print-directory own-checks || echo own_checks >> $(MISSES)
 	$(MAKE) --no-print-directory flat-timing || echo flat_timing >> $(MISSES)

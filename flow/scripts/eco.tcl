@@ -42,10 +42,20 @@ proc timing_line {label} {
     return $line
 }
 
-# The port budgets' reference register, against the mean of each corner.
-# Sign-off picks it one corner a session, this session over both.
+# The port budgets' reference register of clk, against the mean of each
+# corner. Sign-off picks it one corner a session, this session over both.
+# The top's SDC also picks one for ring_clk, and the array holds both in no
+# fixed order.
 sta::worst_slack_cmd max
-set reference [lindex [array get ::clock_arrival::chosen] 1]
+set reference ""
+foreach {key pin} [array get ::clock_arrival::chosen] {
+    if {[string match clk,* $key]} {
+        set reference $pin
+    }
+}
+if {$reference eq ""} {
+    error "the SDC chose no reference register for clk"
+}
 set reference_line [format "%-22s %s" reference [get_full_name $reference]]
 foreach corner {slow fast} {
     set latency [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk $corner]

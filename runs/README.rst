@@ -61,6 +61,7 @@ bench-mutants                bench        --         --         --        --    
 bench-repeat-search          bench        --         --         --        --        --     --
 ir-maps                      signoff      --         --         --        --        --     IR sum 0.914%
 tile-input-skew              groute       -0.4       -0.5       -9.9      0         --     3,336.7 cells (71.4%), 747 hold buffers
+tile-leaf-flavour            signoff      +0.8       0          +6.1 FF   0         0      3,290.4 cells (70.4%), 57 hold buffers
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -24,7 +24,7 @@ all                              -4.2 ps    +6.1 ps
 ===============================  =========  ==========
 
 Grouped by clock leaf, the input paths under 20 ps of setup sit on 41 of
-the port branch's leaves, and 36 of those clock no output register under
+the port branch's leaves, and 34 of those clock no output register under
 40 ps of setup. Their registers' launched paths have 170 to 870 ps to
 spare.
 

@@ -467,6 +467,17 @@ tile's timing views, whose input hold arcs carry the tile's own clock and
 data delays, so the top pads its paths up to the budget. The flat timing of
 both levels at FF is the check that it holds.
 
+One clock branch of the tile's tree clocks both the input and the output
+registers, and it is balanced to the registers' mean at the tree stage.
+On routed clock parasitics it comes about 30 ps earlier against the mean
+than the tree stage estimates, which shortens input setup and lengthens
+output setup. The routed-database ECO therefore gives a clock leaf buffer
+the slower RVT flavour of the same cell where one of its registers misses
+setup and every path that its registers launch keeps 20 ps; the leaf's
+capture edge comes about 5 ps later and its wires stay (run
+tile-leaf-flavour). These leaf buffers are the tile's only RVT logic cells
+(26 in that run); fill and decap cells of all three flavours fill the rows.
+
 The top's earliest arrivals were read at FF by
 ``scripts/tile_input_arrival.tcl`` and turned into input delays with the
 tile's clock pin (20.4 ps, late) and reference register (170.8 ps, early) at

@@ -209,6 +209,23 @@ if {[catch {
         }
     }
     puts "flat_timing: report in $report_path"
+
+    # Setup and hold must be met on the built trees and wires; the placed
+    # netlists (ideal clocks, no wires) are a preview and are not judged.
+    set required 0.0
+    if {$tree} {
+        set misses {}
+        foreach {check side} {setup -max hold -min} {
+            set slack [worst_slack $side]
+            if {$slack < $required} {
+                lappend misses [format "%s %.1f ps" $check $slack]
+            }
+        }
+        if {[llength $misses]} {
+            error "$mode at $corner misses [join $misses {, }] (at least [format %.1f $required] ps)"
+        }
+        puts [format "flat_timing: PASS %s at %s, setup and hold at least %.1f ps" $mode $corner $required]
+    }
 } message]} {
     puts "flat_timing: FAIL $message"
     exit 1

@@ -73,6 +73,14 @@ expect flat_timing_unannotated "flat_timing: FAIL 1 drivers with loads without p
     FLAT_TILE_SPEF=tests/cases/flat_timing_tile.spef FLAT_REPORT=$work/flat_timing.rpt \
     sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The small stand-in top misses hold by 15.4 ps with its clock trees and
+# without wires, and the judgment of slack must fail it
+expect flat_timing_hold "flat_timing: FAIL func at SS misses hold -15.4 ps (at least 0.0 ps)" \
+    env FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP=tests/cases/flat_timing_ports_top.v \
+    FLAT_TILE=tests/cases/flat_timing_tile.v FLAT_TOP_SPEF=none FLAT_TILE_SPEF=none \
+    FLAT_REPORT=$work/flat_timing.rpt \
+    sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
 # Hand-off views: an abstract cut off in a pin against a small stand-in for
 # the database, a layout with one tile left out, and a folder without views
 views=$work/views_bad

@@ -291,12 +291,37 @@ foreach inst $changed {
         }
     }
 }
+# Nets that the route stage left in its marker report are routed again
+# too, on their kept guides: the top's route ended with two shorts between
+# spine nets and a tile's blockage at its M6 pins, which 64 passes of the
+# router had not cleared.
+set marker_nets 0
+if {[file exists $build/reports/route_drc.rpt]} {
+    set handle [open $build/reports/route_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        # The report escapes the brackets of a bus bit, as the database
+        # may or may not
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set name [string map {\\ ""} $name]
+            set net [$block findNet $name]
+        }
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $nets $name]} {
+            dict set nets $name $net
+            incr marker_nets
+        }
+    }
+    close $handle
+}
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $changed] new, resized or moved cells ($moved moved), [dict size $nets] nets to route again"
+puts "eco: [llength $changed] new, resized or moved cells ($moved moved), $marker_nets nets of route markers, [dict size $nets] nets to route again"
 
 # Fill goes back ahead of the route, as in the routing stages
 set fill_cells {}
@@ -361,6 +386,7 @@ puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $ma
 puts $report [format "%-22s %d" eco_hold_buffers $added]
 puts $report [format "%-22s %d" left_for_setup [llength $skipped]]
 puts $report [format "%-22s %d" changed_cells [llength $changed]]
+puts $report [format "%-22s %d" marker_nets $marker_nets]
 puts $report [format "%-22s %d" rerouted_nets [dict size $nets]]
 puts $report [format "%-22s %d" full_reroutes $reroutes]
 puts $report [format "%-22s %d" hold_buffers_total $hold_buffers]

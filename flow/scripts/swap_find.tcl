@@ -63,6 +63,63 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ---- Paths still under 0 ps ------------------------------------------------
+# The resizer left the top at -11.5 ps on one endpoint, with LVT cells on
+# its path (an OR4x1 at 113.8 ps among them). Each path still under 0 ps on
+# the extracted wires, worst first, has its LVT cells outside the clock
+# network swapped to SLVT, one path at a time, until it meets; a swap that
+# leaves a pin of its cell under 0 ps of hold goes back.
+proc failing_path_cells {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -slack_max 0 -group_path_count 1 -endpoint_path_count 1 \
+        -format full -digits 3
+    set text [sta::redirect_string_end]
+    set cells {}
+    foreach {match inst master} [regexp -all -inline -line \
+                                      {^\s+\S+\s+\S+\s+[\^v] (\S+)/\S+ \((\S+_ASAP7_75t_L)\)$} $text] {
+        if {$inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+set path_swaps 0
+set tried {}
+while {[sta::worst_slack_cmd max] < 0} {
+    set progress 0
+    foreach name [failing_path_cells] {
+        if {$name in $tried} {
+            continue
+        }
+        lappend tried $name
+        set master [[[$block findInst $name] getMaster] getName]
+        set faster [regsub {_L$} $master _SL]
+        if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+            continue
+        }
+        replace_cell $name $faster
+        set hold_ok 1
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack ne "INF" && $slack < 0} {
+                set hold_ok 0
+            }
+        }
+        if {!$hold_ok} {
+            replace_cell $name $master
+            continue
+        }
+        incr path_swaps
+        set progress 1
+        break
+    }
+    if {!$progress} {
+        break
+    }
+}
+puts "swap_find: $path_swaps cells on paths under 0 ps swapped to SLVT"
+
 # ---- Swap list -------------------------------------------------------------
 set swaps [open $build/reports/eco_swaps.txt w]
 set count 0
@@ -86,5 +143,6 @@ puts $report [format "%-22s %.1f ps" swap_hold_before [expr {1e12 * $hold_before
 puts $report [format "%-22s %.1f ps" swap_hold_after [expr {1e12 * [sta::worst_slack_cmd min]}]]
 puts $report [format "%-22s %d" swaps $count]
 puts $report [format "%-22s %d" swaps_reverted $reverted]
+puts $report [format "%-22s %d" path_swaps $path_swaps]
 close $report
 puts [exec cat $build/reports/eco_swap.txt]

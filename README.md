@@ -10,113 +10,114 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Rebuilt top, run top-spine-rebuild (flow of commit fc8eb39): M2 to M7 of the streamed GDS, tiles in two mirrored columns, the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
+![Routed top of run clean-signoff (commit e86919e): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-The design is not signed off. The tile is routed and signed off with the
-restitched scan chains, its new input hold budget and the routed-database
-ECO stage: SIGNOFF OPEN, 26 checks passed, slack open on 296 control input
-ports (-32.2 ps) and two outputs (run tile-hold-restitch). The top was
-built again on the rebuilt supply grid (run top-pdn-rebuild), with
-repeaters at most 150 um apart, layers chosen by resistance for the least
-slack nets, layer values fitted to extraction, a scan_en tree and tile clock
-drivers (run top-spine-rebuild). It is routed with 0 router markers and
-signed off in full (run top-signoff-rebuild): the deck and lvs pass on the
-new grid with no repair step after routing, the clock slew at TT is met and
-the top's IR drop is 0.731%. A threshold-swap ECO on the routed database
-then took setup from -50.2 ps to +0.7 ps at SS with 22 LVT cells swapped to
-SLVT and no wire changed (run top-eco-setup), and the top's second sign-off
-(run top-signoff-eco) meets setup and hold. It is open on electrical (41
-slew pins) and levels (the tile that it is built on fails its own
-sign-off). The top is built on the tile before its restitch (run
-tile-signoff-record); no top has yet been built on the rebuilt tile. Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen at commit a176a0e. Each figure below names the run that
+The design is not signed off. Its figures come from one `make signoff`
+from a clean checkout of commit e86919e, with `build/` and `HOME` empty,
+at 12 threads: 8,261 s (2 h 18 min) from synthesis to flat timing (run
+clean-signoff; the figures were written to `runs/signoff.csv` by that
+run's `--record`).
+
+- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks passed. Setup +0.8 ps at
+  SS, hold +6.1 ps at FF, 57 hold buffers, 0 router markers, IR drop
+  0.522% against its 0.6% share. The last input setup miss (-4.2 ps on the
+  valid ports' enable fanout) was closed in the routed ECO by giving 26
+  clock leaf buffers of the input registers the slower RVT flavour of the
+  same cell (run tile-leaf-flavour; a buffer of their own below the leaf,
+  run tile-input-skew, cost 730 hold buffers and was not kept).
+- **Top (`lsq_top`): SIGNOFF FAIL** on two items, 27 checks passed. Setup
+  -11.5 ps at SS on one endpoint of 9,642 (`u_tile4/fwd_young[0]` to
+  `u_search.fwd_data[52]`), and two shorts on M6 between spine nets and a
+  tile's blockage at its pins (`tile_fwd_data[470]` at u_tile2,
+  `tile_fwd_data[1512]` at u_tile7), which the top's detailed route left
+  after 64 passes. Everything else passes: the deck (0 judged markers),
+  lvs, electrical (no slew pin over the limit), clocks, crossings, IR drop
+  1.393% against its 1.8% share, power, levels (the tile passes).
+- **Own checks**: floorplan and outline, channels, pin sides, SLVT share,
+  scan shift through every chain of both levels, four-state reset and the
+  combined IR sum pass. **Flat timing misses**: setup -16.8 ps at SS on the
+  same path out of u_tile4 (5.3 ps worse than on the views), and hold
+  -3.6 ps at FF (TNS -7.2 ps) on top flush inputs into the queue tail
+  registers, the three that the top's ECO left unpadded because of their
+  setup among them. The flat script of
+  that commit reported these figures without judging them, so `make
+  signoff` counted flat timing as passed; it now fails them (commit
+  fab4023).
+- **After that run**, the routed ECO routes again the nets that the route
+  stage left in markers, and gives SLVT to the cells of paths still under
+  0 ps after the resizer's swaps. Run on a copy of that run's routed top
+  (run top-eco-markers), it took setup to +0.5 ps and the markers to 0,
+  and the top's sign-off then passed every check but record, which read
+  an older `runs/signoff.csv` than that run's. This is not yet the
+  product of a clean `make signoff`, and it leaves the flat hold miss as
+  it was.
+
+The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile -32.2 ps at sign-off (control input ports, 296 endpoints), outputs -7.8 ps (2 endpoints); top +0.5 ps at sign-off after the threshold-swap ECO (-50.2 ps before it, -70.4 ps on the first top); flat -4.9 ps at SS on paths out of the tiles (+164.5 ps into them) | tile-hold-restitch, top-signoff-eco, top-eco-setup, top-signoff-rebuild | met at the top, open at the tile and in flat timing |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.3 ps at sign-off; top +0.2 ps at sign-off; flat -11.3 ps at FF (the earlier tile's own scan hops and two rob_flush input ports) | tile-hold-restitch, top-signoff-eco | met at both levels, open in flat timing |
-| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes on the tile and on the routed top | tile-signoff, top-signoff-grid-fix | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,732.8 ps, hold +5.3 ps at sign-off; top shift mode passes slack at sign-off | tile-hold-restitch, top-signoff-grid-fix | met |
-| Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 (virus run) | bench | met |
-| Forward latency | at most 4 cycles | 4 cycles | bench | met |
-| SLVT share | at most 25% of cells | tile 2.5%, spine 1.0%, block 2.3% of routed cells (rebuilt top on the earlier tile); rebuilt tile 2.7% | top-signoff-rebuild, tile-hold-restitch | met |
-| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.2% (synthesized cells over core), 71.8% of the core after routing | tile-place, tile-hold-restitch | met as synthesized utilization |
-| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,669 routed (with 493 hold buffers) | tile-hold-restitch | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized; rebuilt top 25,178 routed (4,073 hold buffers), first top 26,373 routed (5,712) | top-spine-rebuild, top-route-shift | synthesized count within the ceiling |
-| Channels between tiles | at most 10 um | 5.016 um, no cells | top-route-shift | met |
-| Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes | top-route-shift | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile routed on M2 to M6 with 0 router markers; rebuilt top on M2 to M7 with 0 markers, its deck with 0 markers judged (the first top's grid had 443 M7 and 13 M9 width markers) | tile-hold-restitch, top-signoff-rebuild | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | rebuilt top 0.731% (5.12 mV) from its bumps' strap points, 64.31 mW; tile under it 2.22 to 2.65 mV (0.318% to 0.378%) in its own run at each instance's stack sites; combined sum 0.914% (6.40 mV at u_tile6 VSS), 1.143% at 1.25 x; rebuilt tile 0.328% at the old sites, 6.00 mW | top-signoff-rebuild, ir-maps, tile-hold-restitch | met at every instance at virus power and at 1.25 x; rebuilt tile not yet run at the new grid's sites |
-| Coverage | 90% of lines and branches | 100% and 100%, no exclusion | coverage, tile-signoff | met |
-| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile: 2 chains of 1,393 and 1,394 flops; top: 7 chains through the routed tiles; every control bit known after reset at both levels | own-checks-final | met on the routed netlists |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF OPEN, 26 checks passed, slack open; top SIGNOFF FAIL, 26 checks passed, failed only on a pending row under which nothing failed any more (since removed), open on electrical (41 slew pins) and levels | tile-hold-restitch, top-signoff-eco | open |
-
-Mutants are caught 30 of 30 over all modules and 20 of 20 in control logic
-(tile-signoff and the landing runs). A draw on an earlier RTL kept one
-survivor (u_ring.config_launch stuck at 1), which changes the ring's held copy
-of the configuration only at instants when the core cannot read it at 850 and
-200 MHz, so no bench run at the specified clocks can show it.
-
-The tiles' LEF covers each tile on M1 to M6 with one obstruction, with the
-pins on the edge that faces the spine. The mirrored west column is set
-0.056 um off the core's west edge, so that the tracks outside its pin edge
-lie about as far from it as at the east column; at the core's edge the
-router could not clear 332 markers there (run top-route-views).
+| Target | Specification | Measured (run clean-signoff unless named) | Status |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +0.8 ps; top -11.5 ps on 1 endpoint (-45.6 ps on the extraction before the ECO's threshold swaps); flat -16.8 ps (out of u_tile4), +222.2 ps into the tiles | met at the tile, open at the top and flat |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.1 ps (+7.2 ps at SS); top +1.7 ps; flat -3.6 ps (top flush inputs into the queue tail registers), +6.8 ps into the tiles, +19.1 ps out of them | met at both levels, open flat |
+| Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
+| Scan shift | 10 ns, both clocks | tile shift setup +1,765.8 ps, hold +6.1 ps; top shift setup +397.6 ps at SS; flat shift setup +397.6 ps, hold -3.6 ps at FF (the same top inputs) | met at both levels, open flat |
+| Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64) | met |
+| Forward latency | at most 4 cycles | 4 cycles | met |
+| SLVT share | at most 25% of cells | tile 1.5%, spine 1.3%, block 1.4% of 210,477 routed cells | met |
+| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62% synthesized, 71.0% of the core routed | met as synthesized utilization |
+| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,167 routed (57 hold buffers) | met |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 25,141 routed (4,158 hold buffers) | synthesized count within the ceiling |
+| Top outline | goal on die area | 150.444 x 430.38 um, 64,748 um2 | goals check passes |
+| Channels between tiles | at most 10 um | 5.016 um, no cells | met |
+| Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 pins off their edge | met |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile 0 router markers; top 2 shorts on M6 (see above); deck 0 judged markers at both levels | open at the top |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.522% (3.65 mV, 10.51 mW); top 1.393% (9.75 mV, 109.3 mW with the eight tiles); combined sum 1.446% at u_tile1 VSS, 1.808% at 1.25 x | met |
+| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.51 mW; block 109.3 mW (84.1 mW in the tiles, 25.2 mW in the spine); 136.6 mW at 1.25 x | measured |
+| Coverage | 90% of lines and branches | 100% and 100% | met |
+| Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
+| Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (slack, routing) | open |
 
 Known weaknesses, not yet mended:
 
-- The rebuilt top's extraction read 50.9 ps worse than its global route,
-  and a BUFx10 with 80 loads reads 377 ps of slew where global route read
-  it under 320 ps (runs top-spine-rebuild, top-signoff-rebuild). Setup was
-  mended by threshold swaps alone, because the ECO's incremental route
-  gives rerouted nets no layers by resistance, which made a resizing ECO
-  4.7 ps worse (run top-eco-setup). The swap ECO is run by hand, not yet as
-  a stage of the make chain.
+- The top's extraction reads setup about 46 ps worse than its global
+  route (+0.7 ps at global route, -45.6 ps on the routed SPEF), so the
+  threshold swaps of the ECO carry most of the top's setup closure (runs
+  top-spine-rebuild, clean-signoff).
+- The top carries 4,158 hold buffers (run clean-signoff); their causes
+  were last counted on an earlier top (run top-hold-census).
 - The cross-bank merge has no placement region: synthesis folds its OR
-  chain into gates that take several tile rows (716 of 840 gates), and the
-  global placer diverged with regions of either shape (run
-  top-spine-rebuild).
-- The layer values fitted to extraction read the first top 11 ps worse than
-  its extraction, with a spread of 18.6 ps over endpoints (run
-  top-layer-rc).
+  chain into gates that take several tile rows, and the global placer
+  diverged with regions of either shape (run top-spine-rebuild).
 - The views' clock-to-output arcs take a sharp edge at the tile's clock
-  pin. With a driver beside each pin, paths out of the tiles read 5.4 ps
-  worse flat than on the views (23 ps on the first top), and flat setup at
-  SS is -4.9 ps where sign-off reads +0.5 ps (run top-signoff-eco).
-- The signed-off top GDS holds every shape of the 111 cells that it shares
-  with the tile twice, because the stream read the tile's GDS on top of the
-  kit's cells and vias. The stream now fills only the tile cell, and a GDS
-  streamed again from the same final database passes the read-back, but it
-  is not signed off, so `make views-check` fails (run views-readback).
+  pin; paths out of the tiles read 5.3 ps worse flat than on the views
+  (run clean-signoff).
 - The block's timing model holds the latest clock-to-output of each arc,
   so hold at its outputs reads up to 34.5 ps at SS and 19.0 ps at FF more
-  optimistic than flat timing. Elsewhere the model is within 0.5 ps of
-  flat, and on the scan ports within the edge rates at the tile pins (run
-  views-readback).
-- The tile's control inputs keep a minimum input delay of 0 ps (their
-  earliest arrival at the top is 16.8 ps after the reference clock), so
-  their hold buffers cost input setup at SS (run tile-hold-restitch).
-- `make signoff` still adds the tile's one run of record to the top's drop
-  at each instance; the sum over each instance's own run is `make ir-maps`,
-  outside it (run ir-maps). The IR hot spots found there (clock buffers
-  bunched over the store search registers and at the clock root, rail
-  stubs at the spine's edges) are listed with fixes, none applied.
+  optimistic than flat timing (run views-readback, on the databases of
+  commit bc27aca). The views were not written from the databases of run
+  clean-signoff.
+- `make signoff` adds the tile's one run of record to the top's drop at
+  each instance; the sum over each instance's own run is `make ir-maps`,
+  last run on the databases of commit bc27aca (run ir-maps). The hot
+  spots found there are listed with fixes, none applied.
+- The tile's IR drop is 0.522% against its 0.6% share now that the virus
+  run keeps the queues full (10.51 mW against 6.00 mW before).
 
 Open work, in the order that unblocks most:
 
-1. The top's 41 slew pins: split on the extracted wires with a reroute
-   that keeps the layers chosen by resistance, and the threshold-swap ECO
-   as a stage of the make chain.
-2. Build the top on the rebuilt tile (restitched chains, new input hold
-   budget, ECO stage), which proves the tile's input hold budget in flat
-   timing at FF.
-3. Tile: input setup at SS on the control ports and output setup on
-   `drain_addr[44]` (run tile-hold-restitch).
-4. One `make signoff` from a clean checkout, timed, as the source of the
-   README's figures, and with it a signed-off GDS from the mended stream.
+1. One `make signoff` from a clean checkout with the routed ECO of run
+   top-eco-markers, for the top's setup and markers in the make chain.
+2. The top's flush inputs into the queue tail registers: hold padding
+   that flat timing at FF accepts (-3.6 ps flat, +1.6 ps on the top's
+   own SPEF).
+3. `make views` and `make views-check` on the databases of a clean run
+   that passes at both levels, then `signoff run --release` and release
+   1.0.
+4. The IR hot spots (clock buffers over the entry registers, rail stubs at
+   the spine's edges), with timing closed again after them.
 
 ## Documents
 
@@ -146,7 +147,7 @@ Other targets:
 | `make lsq_tile-place`, `make lsq_top-place` | One level through placement (stages synth, floorplan, pdn, scan, place), restarting at the first stage whose inputs changed |
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
 | `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the Liberty models against flat timing of the netlists and SPEF at SS and FF |
 | `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |

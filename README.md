@@ -73,7 +73,7 @@ made it; the records under `runs/` give the commit and the command.
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 pins off their edge | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | tile 0 router markers; top 2 shorts on M6 (see above); deck 0 judged markers at both levels | open at the top |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.522% (3.65 mV, 10.51 mW); top 1.393% (9.75 mV, 109.3 mW with the eight tiles); combined sum 1.446% at u_tile1 VSS, 1.808% at 1.25 x | met |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.522% (3.65 mV, 10.51 mW), 0.567% at the west column's own sites (run ir-maps-clean); top 1.393% (9.75 mV, 109.3 mW with the eight tiles); combined sum over each instance's own run 1.446% at u_tile1 VSS, 1.808% at 1.25 x (run ir-maps-clean) | met |
 | Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.51 mW; block 109.3 mW (84.1 mW in the tiles, 25.2 mW in the spine); 136.6 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
@@ -100,9 +100,10 @@ Known weaknesses, not yet mended:
   commit bc27aca). The views were not written from the databases of run
   clean-signoff.
 - `make signoff` adds the tile's one run of record to the top's drop at
-  each instance; the sum over each instance's own run is `make ir-maps`,
-  last run on the databases of commit bc27aca (run ir-maps). The hot
-  spots found there are listed with fixes, none applied.
+  each instance; the sum over each instance's own run is `make ir-maps`
+  (run ir-maps-clean, on the databases of run clean-signoff, maps in
+  `runs/ir_top.png` and `runs/ir_tiles.png`). The hot spots are listed
+  with fixes (run ir-maps), none applied.
 - The tile's IR drop is 0.522% against its 0.6% share now that the virus
   run keeps the queues full (10.51 mW against 6.00 mW before).
 

@@ -104,8 +104,15 @@ Known weaknesses, not yet mended:
   (run ir-maps-clean, on the databases of run clean-signoff, maps in
   `runs/ir_top.png` and `runs/ir_tiles.png`). The hot spots are listed
   with fixes (run ir-maps), none applied.
-- The tile's IR drop is 0.522% against its 0.6% share now that the virus
-  run keeps the queues full (10.51 mW against 6.00 mW before).
+- The tile's IR drop is 0.522% against its 0.6% share (0.567% at the
+  west column's own sites) now that the virus run keeps the queues full
+  (10.51 mW against 6.00 mW before).
+- The figures of `doc/integration.rst` (pin timing, clock and reset
+  latencies, port budgets) are those of run top-signoff-eco (commit
+  bc27aca) and were not regenerated on the clean build.
+- `signoff/pending` is empty: the tile passes, and the top's two misses
+  of run clean-signoff passed on the same database after the ECO of run
+  top-eco-markers. Only a clean `make signoff` can confirm that.
 
 Open work, in the order that unblocks most:
 

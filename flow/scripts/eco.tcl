@@ -229,25 +229,61 @@ foreach scene {fast slow} {
         }
     }
 }
+# A register pin whose own setup is too short for that takes its buffers
+# further up its worst hold path instead, at the first cell input from the
+# start that keeps the setup: the top's flush inputs reach the queue tail
+# registers on a short branch of their own, while the tail pins' setup
+# comes from other paths (flat timing read them 3.6 ps under 0 at FF).
 set step 8.0
 set added 0
 set skipped {}
+set moved_up 0
+
+proc hold_path_pins {pin} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -to $pin -fields {input_pins} -format full -digits 3
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach {match name} [regexp -all -inline -line {^\s+\S+\s+\S+\s+[\^v] (\S+/\S+) \(\S+\)$} $text] {
+        lappend names $name
+    }
+    return $names
+}
+
 foreach name [dict keys $failing] {
     set slack [dict get $failing $name]
     set count [expr {int(ceil(($margin - $slack) / $step))}]
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
+    set target $pin
     if {$setup < 4 * $count * $step} {
-        lappend skipped "$name hold [format %.1f $slack] ps setup [format %.1f $setup] ps"
-        continue
+        set target ""
+        foreach candidate [hold_path_pins $pin] {
+            set candidate_pin [get_pins -quiet $candidate]
+            if {![llength $candidate_pin] || $candidate eq $name
+                || [get_property $candidate_pin direction] ne "input"} {
+                continue
+            }
+            set candidate_setup [get_property $candidate_pin slack_max]
+            if {$candidate_setup ne "INF" && $candidate_setup >= 4 * $count * $step} {
+                set target $candidate_pin
+                break
+            }
+        }
+        if {$target eq ""} {
+            lappend skipped "$name hold [format %.1f $slack] ps setup [format %.1f $setup] ps"
+            continue
+        }
+        puts "eco: hold of $name padded at [get_full_name $target]"
+        incr moved_up
     }
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -buffer_name eco_hold
+        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
+            -load_pins $target -buffer_name eco_hold
         incr added
     }
 }
-puts "eco: [dict size $failing] hold pins under $margin ps, $added buffers added, [llength $skipped] left for setup"
+puts "eco: [dict size $failing] hold pins under $margin ps, $added buffers added ($moved_up pins padded up their path), [llength $skipped] left for setup"
 foreach line $skipped {
     puts "eco: left $line"
 }
@@ -384,6 +420,7 @@ puts $report [format "%-22s %d (%d split)" slew_nets [dict size $slew_nets] $sle
 puts $report [format "%-22s %d" slower_leaves [llength $leaf_swaps]]
 puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $margin]
 puts $report [format "%-22s %d" eco_hold_buffers $added]
+puts $report [format "%-22s %d" padded_up_path $moved_up]
 puts $report [format "%-22s %d" left_for_setup [llength $skipped]]
 puts $report [format "%-22s %d" changed_cells [llength $changed]]
 puts $report [format "%-22s %d" marker_nets $marker_nets]

@@ -64,6 +64,7 @@ tile-input-skew              groute       -0.4       -0.5       -9.9      0     
 tile-leaf-flavour            signoff      +0.8       0          +6.1 FF   0         0      3,290.4 cells (70.4%), 57 hold buffers
 clean-signoff                signoff      -11.5      -11.5      +1.7 FF   0         2      top 25,141 cells (65.8%); tile +0.8 ps, PASS
 top-eco-markers              signoff      +0.5       0          +1.6 FF   0         0      25,149 cells (65.6%); record fails on old csv
+top-eco-markers (2nd)        signoff      +0.5       0          +5.2 FF   0         0      PASS; flat -4.8 ps SS, -0.4 ps FF
 ir-maps-clean                signoff      --         --         --        --        --     IR sum 1.446%, 1.808% at 1.25 x
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 

@@ -64,11 +64,46 @@ an earlier run while the check read it (``fail power_mw: 109.3, recorded
 as 64.306``); run clean-signoff recorded 109.3 mW. The record check was
 not run again against run clean-signoff's file.
 
+Second run: hold padded up the path
+-----------------------------------
+
+The ECO left three top pins (``tail_bank_q[2]`` of both queues and
+``u_load_queue.tail_offset_q[3]``) at 1.6 to 4.8 ps of hold, because
+their setup (15.8 to 22.3 ps) was under four times a hold buffer's step;
+flat timing read them -3.6 ps at FF. ``flow/scripts/eco.tcl`` now puts
+such a pin's buffer further up its worst hold path, at the first cell
+input from the start that keeps the setup. The same copy was run again
+from ``7_2_route.odb`` with this step too, at 6 threads, then signed off
+(``-j 6``, with run clean-signoff's ``runs/signoff.csv`` in the checkout)
+and timed flat with the new flat script:
+
+=========================  ==================  ==================
+Figure                     first run           second run
+=========================  ==================  ==================
+pins padded up their path  --                  3
+ECO hold buffers           1                   4
+hold at FF (top)           +1.6 ps             +5.2 ps
+setup at SS (top)          +0.5 ps             +0.5 ps
+router markers             0                   0
+sign-off                   FAIL (record)       PASS
+flat setup, func SS        --                  -4.8 ps
+flat hold, func FF         --                  -0.4 ps
+=========================  ==================  ==================
+
+``SIGNOFF PASS lsq_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``, with record passing against run clean-signoff's
+figures (27 of 27 items). Flat timing failed, as the script now judges
+it: setup -4.8 ps at SS, still on ``u_tile4/fwd_young[0]`` to
+``u_search.fwd_data[52]`` (+0.5 ps on the views: the views' sharp edge at
+the tile's clock pin, see the README), and hold -0.4 ps at FF on
+``agu_load_index[2]`` into ``u_search.g_load_pins[0].index[2]`` (the
+input delay counts from a tile register flat, as in run clean-signoff).
+Shift mode was not timed flat on this database.
+
 Not checked here
 ----------------
 
-- The steps were run one by one at 8 threads, not by ``make`` at 12.
-- Flat timing, the own checks and the IR maps were not run on this
-  database. The flat hold miss of run clean-signoff (top flush inputs
-  into the queue tail registers, -3.6 ps at FF) is not touched by these
-  steps: the ECO still leaves the three pins unpadded.
+- The steps were run one by one at 8 and 6 threads, not by ``make`` at
+  12, on a copy of one routed database; no clean ``make signoff`` has run
+  them yet.
+- The own checks and the IR maps were not run on this database.

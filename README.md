@@ -46,13 +46,15 @@ run's `--record`).
   signoff` counted flat timing as passed; it now fails them (commit
   fab4023).
 - **After that run**, the routed ECO routes again the nets that the route
-  stage left in markers, and gives SLVT to the cells of paths still under
-  0 ps after the resizer's swaps. Run on a copy of that run's routed top
-  (run top-eco-markers), it took setup to +0.5 ps and the markers to 0,
-  and the top's sign-off then passed every check but record, which read
-  an older `runs/signoff.csv` than that run's. This is not yet the
-  product of a clean `make signoff`, and it leaves the flat hold miss as
-  it was.
+  stage left in markers, gives SLVT to the cells of paths still under
+  0 ps after the resizer's swaps, and pads a hold pin whose own setup is
+  short further up its hold path. Run on a copy of that run's routed top
+  (run top-eco-markers), it took setup to +0.5 ps, hold at FF to +5.2 ps
+  and the markers to 0, and the top's sign-off then gave **SIGNOFF PASS**
+  (30 checks, record matching run clean-signoff's figures). Flat timing on
+  that database still misses: setup -4.8 ps at SS on the same path out of
+  u_tile4, hold -0.4 ps at FF on `agu_load_index[2]`. This is not yet the
+  product of a clean `make signoff`.
 
 The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
@@ -78,7 +80,7 @@ made it; the records under `runs/` give the commit and the command.
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
-| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (slack, routing) | open |
+| Sign-off | SIGNOFF PASS on both levels | tile SIGNOFF PASS; top SIGNOFF FAIL (slack, routing); top SIGNOFF PASS after the ECO of run top-eco-markers on the same database, not yet in a clean run | open |
 
 Known weaknesses, not yet mended:
 
@@ -116,11 +118,14 @@ Known weaknesses, not yet mended:
 
 Open work, in the order that unblocks most:
 
-1. One `make signoff` from a clean checkout with the routed ECO of run
-   top-eco-markers, for the top's setup and markers in the make chain.
-2. The top's flush inputs into the queue tail registers: hold padding
-   that flat timing at FF accepts (-3.6 ps flat, +1.6 ps on the top's
-   own SPEF).
+1. Flat timing: the path out of u_tile4 reads 5.3 ps worse flat than on
+   the views (-4.8 ps flat after the ECO), and top inputs read hold about
+   5 ps worse flat, where the input delay counts from a tile register
+   (-0.4 ps after the ECO). The top's ECO must keep about 5 ps for both,
+   or the tile views and the top's port reference must agree with flat
+   timing.
+2. One `make signoff` from a clean checkout with the ECO of run
+   top-eco-markers, for both levels and flat timing in one command.
 3. `make views` and `make views-check` on the databases of a clean run
    that passes at both levels, then `signoff run --release` and release
    1.0.

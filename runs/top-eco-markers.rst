@@ -98,7 +98,8 @@ it: setup -4.8 ps at SS, still on ``u_tile4/fwd_young[0]`` to
 the tile's clock pin, see the README), and hold -0.4 ps at FF on
 ``agu_load_index[2]`` into ``u_search.g_load_pins[0].index[2]`` (the
 input delay counts from a tile register flat, as in run clean-signoff).
-Shift mode was not timed flat on this database.
+Shift mode flat: +397.6 ps setup and +1.3 ps hold at SS (passes), hold
+-0.4 ps at FF on the same input (fails).
 
 Not checked here
 ----------------

@@ -236,7 +236,13 @@ route: groute
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SWAP ?= 0
 export ECO_LEAF_FLAVOUR ?= 0
-ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP ECO_LEAF_FLAVOUR
+# Hold margins of paths from input ports, by corner, and the setup margin of
+# paths launched from a block's outputs (the level's config says why)
+export ECO_INPUT_HOLD_MARGIN_FAST ?= $(ECO_HOLD_MARGIN)
+export ECO_INPUT_HOLD_MARGIN_SLOW ?= $(ECO_HOLD_MARGIN)
+export ECO_BOUNDARY_SETUP_MARGIN ?= 0
+ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP ECO_LEAF_FLAVOUR ECO_INPUT_HOLD_MARGIN_FAST \
+                ECO_INPUT_HOLD_MARGIN_SLOW ECO_BOUNDARY_SETUP_MARGIN
 ECO_FAIL     := "[ERROR ODB" "[ERROR GRT" "[ERROR RSZ" "[ERROR DPL" "[ERROR EST" "[ERROR RCX" \
                 "[ERROR STA" "[WARNING STA-036" "[WARNING STA-0471]"
 ROUTED       := $(if $(ROUTED_ECO),7_3_eco,7_2_route)

@@ -73,3 +73,11 @@ export GROUTE_CRITICAL_NETS   = 10
 # setup by threshold swaps that change no wire
 export ROUTED_ECO             = 1
 export ECO_SWAP               = 1
+# Flat timing of the routed top reads input hold 5.6 ps (FF) and 11.2 ps
+# (SS) under the views' figures, since its port reference takes the tiles'
+# registers into the mean clock arrival, and the paths from tile outputs
+# 5.3 ps worse at SS (run top-eco-markers). The ECO keeps those differences
+# on top of its margins, so that both ways of timing the top meet.
+export ECO_INPUT_HOLD_MARGIN_FAST = 11
+export ECO_INPUT_HOLD_MARGIN_SLOW = 17
+export ECO_BOUNDARY_SETUP_MARGIN  = 8

@@ -214,21 +214,49 @@ repair_design
 # Hold: register pins under the margin at either corner, worst first. A pin
 # gets as many buffers as its miss needs at the fast corner's step, while
 # its setup slack keeps four times the added delay.
+#
+# A path from an input port takes a margin of its own at each corner. The
+# port budgets count from the mean clock arrival of the level's registers.
+# With the tiles as timing views, that mean leaves out the tiles' own
+# registers; timed flat, it takes them in, and the input edge moves. On the
+# top of run clean-signoff after its ECO, flat timing read the worst input
+# hold 5.6 ps under the views' figure at FF and 11.2 ps under it at SS
+# (run top-eco-markers). The input margins are the level margin plus that
+# difference, so that both ways of timing the layout keep the hold.
+set input_margin [dict create \
+    fast [expr {double($::env(ECO_INPUT_HOLD_MARGIN_FAST))}] \
+    slow [expr {double($::env(ECO_INPUT_HOLD_MARGIN_SLOW))}]]
 set failing {}
+set input_pins 0
 foreach scene {fast slow} {
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+    set scene_margin [expr {max($margin, [dict get $input_margin $scene])}]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $scene_margin \
                       -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} {
             continue
         }
-        set name [get_full_name $pin]
+        set required $margin
+        if {[get_property [get_property $path startpoint] is_port]} {
+            set required [dict get $input_margin $scene]
+        }
         set slack [get_property $path slack]
+        if {$slack >= $required} {
+            continue
+        }
+        if {$required != $margin} {
+            incr input_pins
+        }
+        # Kept as the slack against the level margin that needs as many
+        # buffers as this miss
+        set slack [expr {$slack - ($required - $margin)}]
+        set name [get_full_name $pin]
         if {![dict exists $failing $name] || [dict get $failing $name] > $slack} {
             dict set failing $name $slack
         }
     }
 }
+puts "eco: $input_pins of the hold misses are on paths from input ports"
 # A register pin whose own setup is too short for that takes its buffers
 # further up its worst hold path instead, at the first cell input from the
 # start that keeps the setup: the top's flush inputs reach the queue tail

@@ -69,11 +69,47 @@ foreach inst [$block getInsts] {
 # the extracted wires, worst first, has its LVT cells outside the clock
 # network swapped to SLVT, one path at a time, until it meets; a swap that
 # leaves a pin of its cell under 0 ps of hold goes back.
-proc failing_path_cells {} {
-    sta::redirect_string_begin
-    report_checks -path_delay max -slack_max 0 -group_path_count 1 -endpoint_path_count 1 \
-        -format full -digits 3
-    set text [sta::redirect_string_end]
+#
+# A path launched from a block's output keeps a margin of its own. The
+# block's timing view drives its outputs from a delay table into the
+# level's load, where the block's own output buffer sees its internal wire
+# and the level's wire as one: on the top of run clean-signoff after its
+# ECO, flat timing read u_tile4/fwd_young[0] to u_search.fwd_data[52]
+# 5.3 ps worse than the views did (run top-eco-markers).
+set boundary_margin [expr {double($::env(ECO_BOUNDARY_SETUP_MARGIN))}]
+set boundary_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -quiet [$inst getName]/* -filter "direction == output"] {
+            lappend boundary_pins $pin
+        }
+    }
+}
+puts "swap_find: [llength $boundary_pins] block output pins keep $boundary_margin ps of setup"
+
+# The worst path that misses, as report text, or "" when all meet
+proc missing_path {} {
+    global boundary_margin boundary_pins
+    if {[sta::worst_slack_cmd max] < 0} {
+        sta::redirect_string_begin
+        report_checks -path_delay max -slack_max 0 -group_path_count 1 -endpoint_path_count 1 \
+            -format full -digits 3
+        return [sta::redirect_string_end]
+    }
+    if {$boundary_margin > 0 && [llength $boundary_pins]} {
+        set paths [find_timing_paths -path_delay max -through $boundary_pins -group_path_count 1 \
+                       -sort_by_slack]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < $boundary_margin} {
+            sta::redirect_string_begin
+            report_checks -path_delay max -through $boundary_pins -slack_max $boundary_margin \
+                -group_path_count 1 -endpoint_path_count 1 -format full -digits 3
+            return [sta::redirect_string_end]
+        }
+    }
+    return ""
+}
+
+proc failing_path_cells {text} {
     set cells {}
     foreach {match inst master} [regexp -all -inline -line \
                                       {^\s+\S+\s+\S+\s+[\^v] (\S+)/\S+ \((\S+_ASAP7_75t_L)\)$} $text] {
@@ -86,9 +122,9 @@ proc failing_path_cells {} {
 
 set path_swaps 0
 set tried {}
-while {[sta::worst_slack_cmd max] < 0} {
+while {[set path_text [missing_path]] ne ""} {
     set progress 0
-    foreach name [failing_path_cells] {
+    foreach name [failing_path_cells $path_text] {
         if {$name in $tried} {
             continue
         }
@@ -144,5 +180,10 @@ puts $report [format "%-22s %.1f ps" swap_hold_after [expr {1e12 * [sta::worst_s
 puts $report [format "%-22s %d" swaps $count]
 puts $report [format "%-22s %d" swaps_reverted $reverted]
 puts $report [format "%-22s %d" path_swaps $path_swaps]
+if {[llength $boundary_pins]} {
+    set paths [find_timing_paths -path_delay max -through $boundary_pins -group_path_count 1 -sort_by_slack]
+    puts $report [format "%-22s %.1f ps (margin %.1f ps)" swap_boundary_setup \
+        [get_property [lindex $paths 0] slack] $boundary_margin]
+}
 close $report
 puts [exec cat $build/reports/eco_swap.txt]

@@ -129,7 +129,11 @@ while {[set path_text [missing_path]] ne ""} {
             continue
         }
         lappend tried $name
-        set master [[[$block findInst $name] getMaster] getName]
+        set master_object [[$block findInst $name] getMaster]
+        if {[$master_object isSequential]} {
+            continue
+        }
+        set master [$master_object getName]
         set faster [regsub {_L$} $master _SL]
         if {[[ord::get_db] findMaster $faster] eq "NULL"} {
             continue
@@ -147,6 +151,8 @@ while {[set path_text [missing_path]] ne ""} {
             continue
         }
         incr path_swaps
+        puts [format "swap_find: %s %s to %s, worst setup %.1f ps" $name $master $faster \
+                  [expr {1e12 * [sta::worst_slack_cmd max]}]]
         set progress 1
         break
     }

@@ -134,12 +134,14 @@ PDN_VARS       := $(KIT_VARS) STRAP_PITCH M5_STRAP_OFFSET M5_STRAP_WIDTH M5_STRA
                   TILE_FEED_PITCH M9_STRAP_WIDTH M9_STRAP_SPACING M8_STRAP_WIDTH \
                   M8_STRAP_SPACING STACK_WIDTH BUMP_PITCH BUMP_PAD
 SCAN_VARS      := $(KIT_VARS) SCAN_EXCLUDE
-PLACE_VARS     := $(KIT_VARS) SCAN_CHAINS MAX_ROUTING_LAYER PLACE_DENSITY \
+PLACE_VARS     := $(KIT_VARS) PORT_FANOUT_TREES SCAN_CHAINS MAX_ROUTING_LAYER PLACE_DENSITY \
                   PLACE_DENSITY_ADDON DONT_USE_CELLS MAX_WIRE_LENGTH SCAN_ENABLE_TREE
 export SYNTH_DONT_USE
 export MAX_WIRE_LENGTH ?=
 export SCAN_ENABLE_TREE ?= 0
 export SPINE_EDGE_STRAPS ?=
+export PORT_FANOUT_TREES ?=
+export SETUP_REPAIR_MARGIN ?=
 
 ifeq ($(LEVEL),lsq_top)
 TILE_BUILD   := $(CURDIR)/build/lsq_tile
@@ -167,7 +169,8 @@ floorplan: synth $(if $(TILE_VIEWS),tile-views)
 	@$(STAGE) --name $(LEVEL)/floorplan --stamp $(BUILD)/2_floorplan.stamp \
 	  --log $(BUILD)/logs/2_floorplan.log \
 	  --inputs $(BUILD)/1_synth.v $(CONSTRAINTS) $(COMMON_TCL) \
-	           flow/$(LEVEL)/floorplan.tcl flow/scripts/pins.tcl $(TILE_VIEWS) \
+	           flow/$(LEVEL)/floorplan.tcl flow/scripts/pins.tcl $(wildcard flow/$(LEVEL)/north_pair.tcl) \
+	           $(TILE_VIEWS) \
 	  --outputs $(BUILD)/2_floorplan.odb --vars $(FLOORPLAN_VARS) --fail-on $(LOG_FAIL) \
 	  -- $(OPENROAD_RUN) flow/$(LEVEL)/floorplan.tcl
 
@@ -175,6 +178,7 @@ pdn: floorplan
 	@$(STAGE) --name $(LEVEL)/pdn --stamp $(BUILD)/3_pdn.stamp \
 	  --log $(BUILD)/logs/3_pdn.log \
 	  --inputs $(BUILD)/2_floorplan.odb $(COMMON_TCL) flow/$(LEVEL)/pdn.tcl \
+	           $(wildcard flow/$(LEVEL)/north_pair.tcl) \
 	  --outputs $(BUILD)/3_pdn.odb --vars $(PDN_VARS) --fail-on $(LOG_FAIL) \
 	  -- $(OPENROAD_RUN) flow/$(LEVEL)/pdn.tcl
 
@@ -199,7 +203,7 @@ export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 export GROUTE_HOLD_MARGIN ?=
 export GROUTE_INCREMENTAL ?= 0
 export GROUTE_CRITICAL_NETS ?= 0
-CTS_VARS     := $(KIT_VARS) DONT_USE_CELLS MAX_ROUTING_LAYER
+CTS_VARS     := $(KIT_VARS) DONT_USE_CELLS MAX_ROUTING_LAYER SETUP_REPAIR_MARGIN
 ROUTE_VARS   := $(CTS_VARS) ROUTING_LAYER_ADJUSTMENT GROUTE_HOLD_MARGIN GROUTE_INCREMENTAL \
                 GROUTE_CRITICAL_NETS
 STREAM_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)

@@ -58,3 +58,15 @@ export ECO_SWAP               = 1
 # Leaf buffers of registers that miss capture setup, where the paths that
 # they launch have room, take the slower flavour of the same cell
 export ECO_LEAF_FLAVOUR       = 1
+# The valid ports' enable fanout into the port registers closed only
+# within a few ps, and any change of the grid near the pins moved it past
+# the ECO's reach (run tile-ir-m6-centre). It gets a tree of its own at
+# placement (flow/scripts/place.tcl, port fanout trees), setup repair at
+# the clock tree and global route aims 10 ps above 0, and the tenth of the
+# nets with the least slack take their layers by resistance at global
+# route, which halved the misses' total there (run tile-ir-north-pair).
+export PORT_FANOUT_TREES      = load_valid* store_valid*
+export SETUP_REPAIR_MARGIN    = 10
+export GROUTE_CRITICAL_NETS   = 10
+# The threshold swaps aim 2 ps above 0 (flow/scripts/swap_find.tcl)
+export ECO_SETUP_TARGET       = 2

@@ -64,6 +64,13 @@ foreach port {0 1} {
 source flow/scripts/pins.tcl
 set ::pin_keep_clear [dict create M6 [list [expr {$margin + $::env(M6_STRAP_OFFSET) - $::env(M6_STRAP_WIDTH) / 2}] $::env(STRAP_PITCH) \
     [expr {2 * $::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING) + 0.2}]]]
+source flow/lsq_tile/north_pair.tcl
+set north [north_pair_offset [expr {$die_height - 2 * $margin}]]
+if {$north ne ""} {
+    set low [expr {$margin + $north - $::env(M6_STRAP_WIDTH) / 2}]
+    dict set ::pin_keep_bands M6 [list [list $low \
+        [expr {$low + 2 * $::env(M6_STRAP_WIDTH) + $::env(M6_STRAP_SPACING)}]]]
+}
 set ordered [expand_pin_order $block $pin_order]
 set pitch [place_pin_row $ordered west $margin [expr {$die_height - $margin}] $::env(PIN_LAYERS)]
 check_pin_order $block

@@ -20,6 +20,14 @@ add_pdn_stripe -grid tile -layer M5 -width $::env(M5_STRAP_WIDTH) \
     -spacing $::env(M5_STRAP_SPACING) -pitch $::env(STRAP_PITCH) -offset $::env(M5_STRAP_OFFSET)
 add_pdn_stripe -grid tile -layer M6 -width $::env(M6_STRAP_WIDTH) \
     -spacing $::env(M6_STRAP_SPACING) -pitch $::env(STRAP_PITCH) -offset $::env(M6_STRAP_OFFSET)
+source flow/lsq_tile/north_pair.tcl
+set core [ord::get_db_core]
+set north [north_pair_offset [expr {[$core dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+if {$north ne ""} {
+    add_pdn_stripe -grid tile -layer M6 -width $::env(M6_STRAP_WIDTH) \
+        -spacing $::env(M6_STRAP_SPACING) -pitch $::env(STRAP_PITCH) -offset $north \
+        -number_of_straps 1
+}
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

@@ -188,11 +188,11 @@ source flow/scripts/hold.tcl
 set hold_margin 7
 estimate_parasitics -placement
 report_checks -path_delay min -scenes fast -digits 1 > $build/reports/cts_hold_before.txt
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 repair_hold $hold_margin placement
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_hold $hold_margin placement

@@ -82,7 +82,7 @@ legalize_and_reroute
 # um. The hold left after the clock tree stage's repair is mended on the
 # routed tile.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
 legalize_and_reroute
 
 # A level with room for hold buffers beside its registers sets a margin
@@ -97,7 +97,7 @@ if {$::env(GROUTE_HOLD_MARGIN) ne ""} {
     # once more.
     estimate_parasitics -global_routing
     repair_design
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 {*}[setup_margin_args]
     legalize_and_reroute
 }
 

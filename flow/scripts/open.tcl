@@ -47,6 +47,18 @@ proc open_design {source} {
     }
 }
 
+# ---- Repair targets --------------------------------------------------------
+# Setup repair on estimated wires aims above 0 ps by the level's margin,
+# since the routed wires read worse: the tile's valid ports' enable fanout
+# met at the clock tree stage and missed by 14 ps at global route and after
+# routing (run tile-ir-m6-centre).
+proc setup_margin_args {} {
+    if {[info exists ::env(SETUP_REPAIR_MARGIN)] && $::env(SETUP_REPAIR_MARGIN) ne ""} {
+        return [list -setup_margin $::env(SETUP_REPAIR_MARGIN)]
+    }
+    return {}
+}
+
 # ---- Constraints and parasitics --------------------------------------------
 proc read_constraints {{mode func}} {
     if {$mode eq "func"} {

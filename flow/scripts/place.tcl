@@ -63,7 +63,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$test_net getName] \
 # port buffer. A square's pins are split west to east into groups of at most
 # 24, since the south band's registers put up to 150 SE pins in one 30 um
 # square, at 510 ps of slew on one leaf.
-proc buffer_groups {net pitch cell prefix} {
+proc buffer_groups {net pitch cell prefix {group_limit 24}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set step [expr {$pitch * $dbu}]
     set squares {}
@@ -77,7 +77,7 @@ proc buffer_groups {net pitch cell prefix} {
             continue
         }
         set members [lsort -real -index 1 $members]
-        set groups [expr {int(ceil([llength $members] / 24.0))}]
+        set groups [expr {int(ceil([llength $members] / double($group_limit)))}]
         set size [expr {int(ceil(double([llength $members]) / $groups))}]
         for {set first 0} {$first < [llength $members]} {incr first $size} {
             set pins {}
@@ -105,6 +105,75 @@ if {$::env(SCAN_ENABLE_TREE)} {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $scan_net \
         -buffer_name scan_en_port_buffer -net_name scan_en_buffered
     puts "scan_en tree: $leaves leaves, $branches branches"
+}
+
+# ---- Port fanout trees -----------------------------------------------------
+# An input port that enables a whole row of port registers gets a tree of
+# its own ahead of repair: a leaf buffer for each group of at most 12 loads
+# in a 6 um square, driven from the port buffer. Left to repair_design, the
+# tile's store_valid[0] reached 38 of its 265 loads from one BUFx24 spread
+# over the port registers, at 100 ps of slew and 31 ps of wire at the far
+# loads, and missed setup by 14 ps at global route (run tile-ir-m6-centre).
+# repair_design and repair_timing size the tree's buffers afterwards.
+set fanout_trees 0
+foreach pattern $::env(PORT_FANOUT_TREES) {
+    set matched 0
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        incr matched
+        # Synthesis left one to four buffers under each such port. They go,
+        # with any below them, and the loads hang from one port buffer.
+        set port_net [$bterm getNet]
+        set pending [list $port_net]
+        set sinks {}
+        set buffers {}
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend pending [[$inst findITerm Y] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        foreach inst $buffers {
+            set out [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL" && [llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+                odb::dbNet_destroy $out
+            }
+        }
+        set box [$bterm getBBox]
+        set prefix [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]fanout
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$port_net getName] \
+            -location [list [expr {([$box xMax] + 2 * $dbu) / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name ${prefix}_root -net_name ${prefix}_net
+        # insert_buffer keeps the loads on the old net, under the new buffer
+        set net [[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm Y]
+        set net [$net getNet]
+        if {[llength [[$bterm getNet] getITerms]] != 1 || [llength [$net getITerms]] != [llength $sinks] + 1} {
+            error "the port buffer of [$bterm getName] does not drive its [llength $sinks] loads"
+        }
+        set leaves [buffer_groups [$net getName] 6 BUFx4f_ASAP7_75t_L $prefix 12]
+        puts "fanout tree of [$bterm getName]: [llength $sinks] loads, [llength $buffers] buffers removed, $leaves leaf buffers"
+        incr fanout_trees
+    }
+    if {!$matched} {
+        error "PORT_FANOUT_TREES pattern $pattern matches no port"
+    }
 }
 
 # ---- Constraints for repair ------------------------------------------------

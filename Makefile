@@ -263,14 +263,23 @@ SWAP_STEP    := $(if $(filter 1,$(ECO_SWAP)),&& EXTRACT_DB=7_3_eco $(OPENROAD_RU
                   && $(OPENROAD_RUN) flow/scripts/swap_find.tcl && $(OPENROAD_RUN) flow/scripts/swap_apply.tcl)
 export ROUTED
 
+# A level's own repair of the ECO's route, last in the stage
+EMPTY        :=
+SPACE        := $(EMPTY) $(EMPTY)
+ECO_REPAIR   := $(wildcard flow/$(LEVEL)/eco_repair.tcl)
+# (put on the command without a space of its own, so that a level without
+# one keeps its stage's command and stamp)
+REPAIR_STEP  := $(if $(ECO_REPAIR),$(SPACE)&& $(OPENROAD_RUN) $(ECO_REPAIR))
+
 eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/7_3_eco.stamp \
 	  --log $(BUILD)/logs/7_3_eco.log \
 	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/hold.tcl \
-	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) \
+	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) $(ECO_REPAIR) \
 	  --outputs $(BUILD)/7_2_route.spef $(BUILD)/7_3_eco.odb --vars $(ECO_VARS) --fail-on $(ECO_FAIL) \
-	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl $(SWAP_STEP)'
-	@cat $(BUILD)/reports/eco_summary.txt $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/reports/eco_swap.txt)
+	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl $(SWAP_STEP)$(REPAIR_STEP)'
+	@cat $(BUILD)/reports/eco_summary.txt $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/reports/eco_swap.txt) \
+	  $(if $(ECO_REPAIR),$(BUILD)/reports/eco_repair.txt)
 
 # A level's own repair of the final database, ahead of the stream
 FINAL_FIX    := $(wildcard flow/$(LEVEL)/final_fix.tcl)

@@ -36,11 +36,10 @@ export STRAP_PITCH            = 5.4
 export M5_STRAP_WIDTH         = 0.12
 export M5_STRAP_SPACING       = 0.072
 export M5_STRAP_OFFSET        = 0.3
-# One more M5 pair inside each end of the spine's rows (offsets 51.54 and
-# 96.42 um from the core's west edge) clears the spine's edge hot spots,
-# but the top built with them missed flat input hold by 8.5 ps, and they
-# are left out (run top-ir-spine-edges).
-export SPINE_EDGE_STRAPS      =
+# One more M5 pair inside each end of the spine's rows (52.33 and
+# 98.17 um), whose last 3.0 and 4.8 um were fed from one side and held the
+# top's worst drop (run ir-maps-pass). Offsets from the core's west edge.
+export SPINE_EDGE_STRAPS      = 51.54 96.42
 export M6_STRAP_WIDTH         = 0.288
 export M6_STRAP_SPACING       = 0.096
 export M6_STRAP_OFFSET        = 0.5
@@ -86,16 +85,31 @@ export ECO_SWAP               = 1
 # 8 ps kept on the tile outputs, flat timing at SS still missed by 0.1 ps on
 # u_tile3/fwd_young[1] to u_search.fwd_data[92], where the views read
 # +10.0 ps: the difference runs from 5 to 10 ps by tile output, so the
-# setup margin is 14 ps (run top-eco-flat-margin). With the spine's edge
-# pairs flat timing read u_tile3/fwd_young[1] 21.8 ps worse than the views,
-# and 24 ps met there (run top-ir-spine-edges).
-export ECO_INPUT_HOLD_MARGIN_FAST = 11
+# setup margin was 14 ps (run top-eco-flat-margin). On the top with the
+# spine's edge pairs flat timing read u_tile3/fwd_young[1] to
+# u_search.fwd_data[90] at -6.5 ps where the views read +15.3 ps: the
+# tile's output buffer drives 29.5 fF of the top's wire to a buffer 44 ps
+# away, which the view's delay table takes as a lumped load. The margin is
+# 24 ps (run top-ir-spine-edges). On the top with the spine's edge pairs
+# over the tile with its north pair, the tiles' registers led the spine's
+# by 2.4 to 11.6 ps at FF (7.0 ps on average, against 2.4 ps in the release
+# build), and flat timing read agu_store_addr[1] to
+# u_search.g_store_pins[0].addr[1] 1.1 ps under 0 at FF with 11 ps kept
+# there by the views. The FF input margin is 16 ps (run top-ir-closure).
+export ECO_INPUT_HOLD_MARGIN_FAST = 16
 export ECO_INPUT_HOLD_MARGIN_SLOW = 17
-export ECO_BOUNDARY_SETUP_MARGIN  = 14
-# The ECO's split of wide nets (ECO_SETUP_SPLIT_FANOUT) and the swaps'
-# setup target (ECO_SETUP_TARGET) are left at 0, as in the release build;
-# with the edge pairs, 24 and 3 closed the top's sign-off (run
-# top-ir-spine-edges). The capture leaves keep their flavour.
+export ECO_BOUNDARY_SETUP_MARGIN  = 24
+# Nets of 24 loads or more on paths under 0 ps of setup are split along
+# their longer side: with the spine's edge pairs, the drain's entry
+# multiplexers behind dc_store_ready missed by 8.0 ps with every cell of the
+# path in SLVT, and met at +1.35 ps once split (run top-ir-spine-edges).
+# The capture leaves keep their flavour: with 49 of them made slower, flat
+# timing read input hold 8.8 ps under 0 at FF on that top
+# (rob_flush_store_index[5] to the store queue's tail), where the release
+# build read +2.5 ps (run top-ir-spine-edges).
 export ECO_LEAF_FLAVOUR           = 0
-export ECO_SETUP_SPLIT_FANOUT     = 0
-export ECO_SETUP_TARGET           = 0
+export ECO_SETUP_SPLIT_FANOUT     = 24
+export ECO_SETUP_SPLIT_SLACK      = 0
+# The threshold swaps aim 3 ps above 0, against the sign-off's reading
+# (0.8 ps worse on one input path in run top-ir-spine-edges)
+export ECO_SETUP_TARGET           = 3

@@ -1,0 +1,128 @@
+# ---------------------------------------------------------------------------
+# eco_repair.tcl  Top: nets of the ECO's route that short a tile are routed again
+# ---------------------------------------------------------------------------
+# Runs last in the top's ECO stage, after the threshold swaps. The tiles'
+# pins lie under an obstruction that covers each tile on M1 to M6, and a
+# wire of another net can land a via or a wrong-way stub inside it at the
+# pin edge. When the ECO's route had to route every wire again (DRT-1231),
+# one such M6 short at u_tile1's pin edge was left by its 64 passes and
+# failed the sign-off's routing check (run tile-ir-north-pair). The nets of
+# every short against a tile in the ECO's marker report lose their wires
+# and are routed again on their kept guides. The stage fails if a short
+# against a tile is left after that.
+source flow/scripts/open.tcl
+open_design $build/7_3_eco.odb
+
+set block [ord::get_db_block]
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {![grt::have_routes]} {
+    error "7_3_eco.odb holds no global routes for an incremental route"
+}
+
+# Shorts of a report whose sources include a block instance (a tile), as
+# a list of the net names of each such short
+proc tile_shorts {path} {
+    if {![file exists $path]} {
+        error "no marker report $path"
+    }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set shorts {}
+    foreach {match type sources} [regexp -all -inline -line {violation type: ([^\n]+)\n\s*srcs: (.*)$} $text] {
+        if {$type ne "Short"} {
+            continue
+        }
+        set tile 0
+        set nets {}
+        foreach source [split [string trim $sources] " "] {
+            if {![regexp {^(inst|net):(.*)$} $source -> kind name]} {
+                error "unparsed marker source '$source' in $path"
+            }
+            if {$kind eq "inst"} {
+                set inst [$::block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "marker names instance $name, which the database does not hold"
+                }
+                if {[[$inst getMaster] isBlock]} {
+                    set tile 1
+                }
+            } else {
+                lappend nets $name
+            }
+        }
+        if {$tile} {
+            lappend shorts $nets
+        }
+    }
+    # Each marker is read: a report with markers and none parsed is wrong
+    set count [regexp -all -line {^\s*violation type:} $text]
+    set parsed [llength [regexp -all -inline -line {violation type: ([^\n]+)\n\s*srcs: (.*)$} $text]]
+    if {$parsed != 3 * $count} {
+        error "$path holds $count markers, of which [expr {$parsed / 3}] were parsed"
+    }
+    return $shorts
+}
+
+# The report escapes the brackets of a bus bit, as the database may or may
+# not
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "marker names net $name, which the database does not hold"
+    }
+    return $net
+}
+
+set shorts [tile_shorts $build/reports/eco_drc.rpt]
+set nets [dict create]
+foreach short $shorts {
+    foreach name $short {
+        set net [find_net $name]
+        if {![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set report [open $build/reports/eco_repair.txt w]
+puts $report [format "%-22s %d" tile_shorts_before [llength $shorts]]
+puts $report [format "%-22s %d" rerouted_nets [dict size $nets]]
+if {[llength $shorts] && ![dict size $nets]} {
+    error "shorts against a tile on supply nets only, which this step does not route"
+}
+
+if {[dict size $nets]} {
+    puts "eco_repair: [llength $shorts] shorts against a tile, [dict size $nets] nets routed again: [dict keys $nets]"
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/reports/eco_repair_drc.rpt -verbose 1
+    set antenna_violations [check_antennas -report_file $build/reports/eco_repair_antennas.txt]
+    if {$antenna_violations} {
+        error "$antenna_violations antenna violations after the repair route"
+    }
+    if {![design_is_routed]} {
+        error "the design has unrouted nets after the repair route"
+    }
+    set left [tile_shorts $build/reports/eco_repair_drc.rpt]
+    puts $report [format "%-22s %d" tile_shorts_after [llength $left]]
+    close $report
+    if {[llength $left]} {
+        error "[llength $left] shorts against a tile are left after the repair route: $left"
+    }
+    write_db $build/7_3_eco.odb
+} else {
+    puts $report [format "%-22s %d" tile_shorts_after 0]
+    close $report
+    puts "eco_repair: no short against a tile in the ECO's route"
+}
+puts [exec cat $build/reports/eco_repair.txt]

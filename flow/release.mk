@@ -130,8 +130,11 @@ $(SIGNOFF_OUT)/lsq_tile_u_tile%/report.json: $(IR_OUT)/sources.stamp signoff/lsq
 	echo "u_tile$* exit $$? in $$(( $$(date +%s) - start )) s" | tee -a $(IR_OUT)/runs.txt
 	test -s $@
 
+# IR_MAP_ARGS can fix the maps' full scales (--top-scale-mv, --tile-scale-mv)
+IR_MAP_ARGS ?=
+
 ir-maps: $(IR_REPORTS)
-	$(RELEASE_PY) scripts/ir_maps.py --top-run $(SIGNOFF_OUT)/lsq_top \
+	$(RELEASE_PY) scripts/ir_maps.py $(IR_MAP_ARGS) --top-run $(SIGNOFF_OUT)/lsq_top \
 	  --instance-runs '$(SIGNOFF_OUT)/lsq_tile_{instance}' --top-sources $(IR_OUT)/lsq_top.sources.toml \
 	  --instance-sources '$(IR_OUT)/sources/{instance}.sources.toml' --spine-sites $(IR_OUT)/spine_sites.tsv \
 	  --spots $(IR_OUT)/hot_spots.txt

@@ -325,6 +325,15 @@ def round_scale(value):
     return max(0.5e-3, math.ceil(value / 0.5e-3) * 0.5e-3)
 
 
+def fixed_scale(given_mv, largest_drop, level):
+    """The given full scale, which must hold the largest drop, or the rounded one."""
+    if given_mv <= 0.0:
+        return round_scale(largest_drop)
+    if largest_drop > given_mv * 1e-3:
+        fail(f"the {level} map's largest drop, {1e3 * largest_drop:.2f} mV, is over its given scale of {given_mv:.1f} mV")
+    return given_mv * 1e-3
+
+
 # ---- Main -------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Drop maps of the top and of each tile instance")
@@ -336,6 +345,10 @@ def main():
     parser.add_argument("--top-png", default=os.path.join(ROOT, "runs/ir_top.png"))
     parser.add_argument("--tiles-png", default=os.path.join(ROOT, "runs/ir_tiles.png"))
     parser.add_argument("--spots", default=os.path.join(ROOT, "build/ir/hot_spots.txt"))
+    # A fixed full scale in mV, so that maps of two builds compare colour for
+    # colour; without it the scale is the largest drop rounded up to 0.5 mV
+    parser.add_argument("--top-scale-mv", type=float, default=0.0)
+    parser.add_argument("--tile-scale-mv", type=float, default=0.0)
     args = parser.parse_args()
 
     supply = read_supply(args.top_run)
@@ -361,7 +374,8 @@ def main():
         spine = {name: place for name, place in rows.items() if name not in TILES}
         grid = drop_grid(spine.values(), reference, die[:2], (die[2] - die[0], die[3] - die[1]), TOP_BIN)
         top[net] = (grid, nodes, spine, read_sources(args.top_sources, net))
-    top_scale = round_scale(max(max(largest(grid), *nodes.values()) for grid, nodes, _, _ in top.values()))
+    top_scale = fixed_scale(args.top_scale_mv,
+                            max(max(largest(grid), *nodes.values()) for grid, nodes, _, _ in top.values()), "top")
 
     sheet = Sheet()
     width = die[2] - die[0]
@@ -406,7 +420,7 @@ def main():
             grid = drop_grid(rows.values(), reference, tile_die[:2], tile_size, TILE_BIN)
             sites = read_sources(args.instance_sources.format(instance=name), net)
             tiles[name, net] = (grid, rows, power, sites)
-    tile_scale = round_scale(max(largest(entry[0]) for entry in tiles.values()))
+    tile_scale = fixed_scale(args.tile_scale_mv, max(largest(entry[0]) for entry in tiles.values()), "tile")
 
     sheet = Sheet()
     pitch_x, pitch_y = tile_size[0] + 8.0, tile_size[1] + 24.0

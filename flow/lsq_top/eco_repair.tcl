@@ -8,12 +8,19 @@
 # one such M6 short at u_tile1's pin edge was left by its 64 passes and
 # failed the sign-off's routing check (run tile-ir-north-pair). The nets of
 # every short against a tile in the ECO's marker report lose their wires
-# and are routed again on their kept guides. The stage fails if a short
-# against a tile is left after that.
+# and are routed again. Their global routes ran in the column of gcells
+# that straddles the tile's pin edge, changing layers there, and routed
+# again on those guides the net's short came back in 64 passes (run
+# top-ir-closure). Each such net's guides are therefore replaced by one box
+# on every signal layer: the bounding box of its old guides, two gcells
+# wider on each side and one gcell taller, so that the router can take
+# its layer changes outside the tile. The stage fails if a short against a
+# tile is left after that.
 source flow/scripts/open.tcl
 open_design $build/7_3_eco.odb
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 if {![grt::have_routes]} {
@@ -100,10 +107,53 @@ if {[llength $shorts] && ![dict size $nets]} {
 
 if {[dict size $nets]} {
     puts "eco_repair: [llength $shorts] shorts against a tile, [dict size $nets] nets routed again: [dict keys $nets]"
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "the database has no gcell grid"
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set gcell_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set gcell_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set die [$block getDieArea]
+    set layers {}
+    set bottom [[[ord::get_db_tech] findLayer M2] getRoutingLevel]
+    set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top} {
+            lappend layers $layer
+        }
+    }
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            error "net $name has no guides"
+        }
+        set box [[lindex $guides 0] getBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach guide $guides {
+            set box [$guide getBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+            odb::dbGuide_destroy $guide
+        }
+        set x0 [expr {max([$die xMin], $x0 - 2 * $gcell_x)}]
+        set x1 [expr {min([$die xMax], $x1 + 2 * $gcell_x)}]
+        set y0 [expr {max([$die yMin], $y0 - $gcell_y)}]
+        set y1 [expr {min([$die yMax], $y1 + $gcell_y)}]
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer $rect 0
+        }
+        puts [format "eco_repair: %s guides widened to (%.3f %.3f) (%.3f %.3f) on %s" $name \
+            [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+            [lmap layer $layers {$layer getName}]]
     }
     detailed_route -output_drc $build/reports/eco_repair_drc.rpt -verbose 1
     set antenna_violations [check_antennas -report_file $build/reports/eco_repair_antennas.txt]

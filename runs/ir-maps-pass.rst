@@ -6,7 +6,9 @@ clean-signoff-pass (commit 59c05c1), on that run's databases and its top
 sign-off run: the tile's IR run once for each instance at the sites where
 the top's stacks land on it (``signoff run ... --only power,ir``, 323 to
 399 s each, all eight exit 0), the maps ``runs/ir_top.png`` (scale
-10.0 mV) and ``runs/ir_tiles.png`` (scale 4.0 mV), and the combined sum.
+10.0 mV) and ``runs/ir_tiles.png`` (scale 4.0 mV), kept as
+``runs/ir_top_1.0.png`` and ``runs/ir_tiles_1.0.png`` once later maps
+took their names, and the combined sum.
 Power at TT over the virus window (1,645.2 to 5,173.2 ns): 10.51 mW a
 tile, 109.3 mW for the block.
 

@@ -11,18 +11,18 @@ lsq_tile,bench_virus_start_ns,1645.2
 lsq_tile,bench_virus_store_bank_occupancy_min,4
 lsq_tile,bench_virus_store_occupancy,60.1
 lsq_tile,bench_virus_store_occupancy_min,60
-lsq_tile,cell_area_um2,3290.44
+lsq_tile,cell_area_um2,3293.62
 lsq_tile,core_area_um2,4671.43
 lsq_tile,die_area_um2,4829.48
 lsq_tile,excepted_endpoints,0
 lsq_tile,exceptions,4
-lsq_tile,hold_slack_ns,0.006069
+lsq_tile,hold_slack_ns,0.005352
 lsq_tile,period_ns,1.176
-lsq_tile,power_mw,10.5115
-lsq_tile,setup_slack_ns,0.000808
+lsq_tile,power_mw,10.5577
+lsq_tile,setup_slack_ns,0.001847
 lsq_tile,synth_cells,21947
 lsq_tile,timed_endpoints,11855
-lsq_tile,wire_length_um,193047
+lsq_tile,wire_length_um,192979
 lsq_top,bench_cycles,4399
 lsq_top,bench_load_results_per_cycle,3
 lsq_top,bench_store_results_per_cycle,2
@@ -35,16 +35,16 @@ lsq_top,bench_virus_start_ns,1645.2
 lsq_top,bench_virus_store_bank_occupancy_min,4
 lsq_top,bench_virus_store_occupancy,60.1
 lsq_top,bench_virus_store_occupancy_min,60
-lsq_top,cell_area_um2,3039.29
+lsq_top,cell_area_um2,3053.37
 lsq_top,core_area_um2,63498.2
 lsq_top,die_area_um2,64748.1
 lsq_top,excepted_endpoints,748
 lsq_top,exceptions,12
-lsq_top,hold_slack_ns,0.005076
+lsq_top,hold_slack_ns,0.006401
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,109.308
-lsq_top,setup_slack_ns,0.001851
+lsq_top,power_mw,109.731
+lsq_top,setup_slack_ns,0.003732
 lsq_top,synth_cells,15678
 lsq_top,timed_endpoints,20056
-lsq_top,wire_length_um,877461
+lsq_top,wire_length_um,883865

@@ -10,73 +10,75 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Routed top of run clean-signoff-pass (commit 59c05c1): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
+![Routed top of run top-ir-closure (commit e5cde5e): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-**Release 1.0 (tag `v1.0`): both levels are signed off.** One `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` from a clean checkout of commit 59c05c1, with
-`build/` and `HOME` empty, ran from synthesis to flat timing in 7,009 s
-(1 h 57 min) and ended with `make signoff: SIGNOFF PASS at both levels
-and every own check passed` (run clean-signoff-pass). Its figures are in
-`runs/signoff.csv`, written by that run's `--record`, and the table below
-is taken from it unless another run is named.
+**The committed flow's build is signed off at both levels, with the IR hot
+spots S1 and T1 cleared (run top-ir-closure, commit e5cde5e).** `make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ended with `make signoff:
+SIGNOFF PASS at both levels and every own check passed`. That run reused
+the tile's stages and the top's stages through detailed route, with
+unchanged inputs, from the build of run tile-ir-north-pair; it ran from
+the top's ECO onwards (6,029 s). Its figures are in `runs/signoff.csv`,
+written by that run's `--record`, and the table below comes from it
+unless another run is named.
 
-- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +0.8 ps at SS,
-  hold +6.1 ps at FF, 57 hold buffers, 0 router markers, IR drop 0.522%
-  against its 0.6% share.
-- **Top (`lsq_top`): SIGNOFF PASS**, 29 checks. Setup +1.9 ps at SS, hold
-  +5.1 ps at FF, 4,192 hold buffers, 0 router markers, IR drop 1.386%
-  against its 1.8% share.
+- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.85 ps at SS,
+  hold +6.0 ps at FF (+5.35 ps at SS), 56 hold buffers, 0 router
+  markers, IR drop 0.500% against its 0.6% share. It has one more M6
+  supply pair at the north end of the core, and a fanout tree for each
+  valid port.
+- **Top (`lsq_top`): SIGNOFF PASS**, 29 checks. Setup +3.7 ps at SS, hold
+  +6.4 ps at FF, 4,141 hold buffers, IR drop 1.085% against its 1.8%
+  share. It has one more M5 pair at each end of the spine's rows. Its ECO
+  ends with a step that routes again, on widened guides, any net that
+  shorts a tile. That step cleared the one short that the ECO's route
+  left at `u_tile1`'s pin edge.
 - **Own checks pass**: floorplan and outline, channels, pin sides, SLVT
   share, scan shift through every chain of both levels, four-state reset,
   the combined IR sum, and the bad-input case of each check.
-- **Flat timing passes** in func and shift at SS and FF. The tightest path
-  is out of the tiles at SS, +5.0 ps flat against +15.0 ps on the views
-  (the top's ECO keeps 14 ps on such paths for that difference, run
-  top-eco-flat-margin).
-- **Release bars**: `signoff run --release` gave SIGNOFF PASS on the tile
-  (28 checks) and the top (30 checks) on the same build, with every
-  recorded figure matching (run release-1.0).
-- **Hand-off views** (`make views`, read back by `make views-check`) and
-  the IR maps of every tile instance at its own sites (`make ir-maps`)
-  come from the same databases (runs views-clean and ir-maps-pass).
+- **Flat timing passes** in func and shift at SS and FF. Setup is +3.7 ps
+  at SS and hold +5.8 ps at FF. The top's ECO now keeps 16 ps of hold at
+  FF on input paths, so flat input hold follows the tiles' clock lead.
+- **IR maps** of every tile instance at its own sites (`make ir-maps`):
+  the worst combined sum is 1.390% at u_tile1 VSS, 1.737% at 1.25 x. The
+  maps before (`runs/ir_top_1.0.png`, `runs/ir_tiles_1.0.png`) and after
+  (`runs/ir_top.png`, `runs/ir_tiles.png`) use the same scales.
 
-The layout figures come from commit 59c05c1. The commits after it change
-documents, run records and the flow's scripts: the routed ECO's leaf step
-in a case that did not occur in this build, the threshold-swap step (it
-reads the extraction again after the resizer, passes over endpoints with
-no cell left to swap, can aim at a setup target and keeps the ECO's hold
-margin), an ECO step that splits wide nets, and the spine's edge pairs.
-The new steps are set off in the committed configuration (target 0, no
-split, no edge pairs), and no commit after 59c05c1 was run through `make
-signoff` with it.
+**Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the
+hand-off.** Its `make signoff` from a clean checkout passed at both
+levels in 7,009 s (run clean-signoff-pass), and `signoff run --release`
+passed on both levels (run release-1.0). Its hand-off views (run
+views-clean), integration notes (doc/integration.rst) and release bars
+were not redone on the build above, and `signoff run --release` was not
+run on it.
 
 The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
-| Target | Specification | Measured (run clean-signoff-pass unless named) | Status |
+| Target | Specification | Measured (run top-ir-closure unless named) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +0.8 ps; top +1.9 ps; flat +5.0 ps (out of the tiles), +236.3 ps into them | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.1 ps (+7.2 ps at SS); top +5.1 ps (+24.0 ps at SS); flat +2.5 ps at FF, +8.6 ps at SS | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +3.7 ps; flat +3.7 ps (+18.8 ps out of the tiles, +167.4 ps into them) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS); top +6.4 ps (+25.7 ps at SS); flat +5.8 ps at FF, +21.1 ps at SS | met |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,765.8 ps; top +405.0 ps at SS; flat +405.0 ps setup at SS, +2.5 ps hold at FF | met |
+| Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps; top +403.0 ps at SS; flat +403.0 ps setup at SS, +5.8 ps hold at FF | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
 | Forward latency | at most 4 cycles | 4 cycles | met |
-| SLVT share | at most 25% of cells | tile 1.5%, spine 2.0%, block 1.5% of 210,511 routed cells | met |
-| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.19% synthesized, 70.4% of the core routed | met as synthesized utilization |
-| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,167 routed (57 hold buffers) | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 25,175 routed (4,192 hold buffers) | synthesized count within the ceiling |
+| SLVT share | at most 25% of cells | tile 2.2%, spine 1.4%, block 2.1% of 210,997 routed cells | met |
+| Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.19% synthesized, 70.5% of the core routed | met as synthesized utilization |
+| Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,227 routed (56 hold buffers) | met |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 25,189 routed (4,141 hold buffers) | synthesized count within the ceiling |
 | Top outline | goal on die area | 150.444 x 430.38 um, 64,748 um2 | goals check passes |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 top pins and 0 of 994 tile pins off their edge | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | 0 router markers and 0 judged deck markers at both levels | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.522% (3.65 mV); top 1.386% (9.70 mV); combined sum 1.447% at u_tile1 VSS, 1.808% at 1.25 x | met |
-| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.51 mW; block 109.3 mW (84.1 mW in the tiles, 25.2 mW in the spine); 136.6 mW at 1.25 x | measured |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile, and on the top 0 after its repair step (the final summary's count of 1 is the ECO route's, before that step) | met |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.085% (7.60 mV); combined sum 1.390% at u_tile1 VSS, 1.737% at 1.25 x | met |
+| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.7 mW (84.5 mW in the tiles, 25.3 mW in the spine); 137.2 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
-| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both, in one clean `make signoff` | met |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both in `make signoff` (run top-ir-closure); release 1.0 also in one clean `make signoff` from synthesis (run clean-signoff-pass) | met |
 
 Known weaknesses, not yet mended:
 
@@ -84,8 +86,8 @@ Known weaknesses, not yet mended:
   route (-10.1 ps at global route, -42.5 ps on the routed SPEF), so the
   threshold swaps of the ECO carry much of the top's setup closure (50
   swaps in run clean-signoff-pass).
-- The top carries 4,192 hold buffers; their causes were last counted on
-  an earlier top (run top-hold-census).
+- The top carries 4,141 hold buffers (4,192 in release 1.0); their
+  causes were last counted on an earlier top (run top-hold-census).
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -101,37 +103,31 @@ Known weaknesses, not yet mended:
 - The handed-off SDC reads func setup at SS 1.46 ps under sign-off's
   figure on the same files (+0.39 against +1.85 ps, run views-clean); the
   cause has not been traced.
-- IR hot spots are listed with their causes (runs ir-maps and
-  ir-maps-pass) and none is cleared in the signed-off layout.
-  - Spine edges (S1): one more M5 pair at each end of the spine's rows
-    took the top's drop from 1.386% to 1.139%. With the ECO's split of
-    wide nets and a 3 ps swap target, `make signoff` of that top passed
-    at both levels (setup +6.2 ps, hold +6.3 ps), but flat timing missed
-    input hold by 8.5 ps at SS and 7.8 ps at FF: that top's clock tree
-    brings the tiles' registers 20 to 24 ps ahead of the spine's mean,
-    against 7.5 to 11.3 ps in the release build, and flat timing takes
-    its port reference among them. Not kept (run top-ir-spine-edges).
-  - Tile north rows (T1): with the valid ports' enable fanout given a
-    tree of its own, a 10 ps repair margin and layers by resistance, the
-    tile with one more north M6 pair closed in the flow (+1.3 ps setup,
-    +5.0 ps hold), where two earlier attempts missed by 8 to 14 ps, and
-    passed its sign-off (IR 0.500%). The top built on it with the edge
-    pairs read IR 1.082% and a combined sum of 1.389% (1.737% at 1.25 x),
-    but sign-off found one M6 short at a tile edge and flat hold missed
-    by 1.1 ps at FF, so it is not in the main flow (run
-    tile-ir-north-pair).
+- IR hot spots (run top-ir-closure). Spots S1 (the spine's edges) and T1
+  (the tile's north rows) are cleared. The top's worst drop is now on
+  VSS in the south pin band (7.60 mV at (129.06, 1.62) um), among the
+  input buffers and the input ports' hold buffers. It lies 47.6 um from
+  the nearest bump, and nothing has been done about it. The tile's
+  worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
+  275 uW nearby. So the clock buffers over the entry registers, the risk
+  the specification names, were not spread.
+- The top's final summary counts router markers from the ECO route's
+  report. That report is written before the repair step, so the top
+  reads 1 there, where the repair step's report and sign-off read 0.
+- The top's ECO keeps fixed input hold margins (16 ps at FF, 17 ps at
+  SS) for the tiles' clock lead, which flat timing takes into its port
+  reference. The margins do not follow the lead that the clock tree
+  stage reports.
 - `make signoff` adds the tile's one run of record to the top's drop at
   each instance; the sum over each instance's own run is `make ir-maps`.
 
 Open work:
 
-1. The IR hot spots. S1 needs the top's clock tree to hold the tiles'
-   registers within the release build's offset from the spine's mean (or
-   input hold margins that follow the offset) before the edge pairs come
-   back; the north pair's build needs its M6 short and 1.1 ps of flat
-   hold at FF mended (run tile-ir-north-pair); the clock buffers over the entry
-   registers have not been spread. The limit holds without them (1.808%
-   at 1.25 times virus power against 3%).
+1. The views, integration notes and `signoff run --release` on the build
+   of run top-ir-closure. A clean checkout's `make signoff` from
+   synthesis is also still to be run on it.
+2. The top's south pin band drop (7.60 mV VSS). The limit holds
+   (combined 1.737% at 1.25 times virus power, against 3%).
 
 ## Documents
 

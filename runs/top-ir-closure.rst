@@ -182,12 +182,47 @@ Read from ``build/ir/hot_spots.txt``. Cells within 5.4 um (top) or
   At the tile's worst spot the clock cells draw 17 of the 275 uW nearby.
   The clock buffers were therefore not spread in this run.
 
+Hand-off views and release bars on this build
+---------------------------------------------
+
+After the maps, in the same checkout (at commit ca9ae69, whose flow
+files are those of e5cde5e), three things ran side by side:
+
+- ``make views NUM_CORES=8`` and then ``make views-check NUM_CORES=8``:
+  the top's abstract was written again (124 s) and every other stage was
+  kept.
+- ``signoff run signoff/lsq_tile.toml --release -j 3``, with its own
+  output folder.
+- ``signoff run signoff/lsq_top.toml --release -j 3``, with its own
+  output folder.
+
+As printed::
+
+    views_readback: files    PASS 11 files in build/views
+    views_readback: lef      PASS lsq_top BLOCK 150.444 by 430.380 um, 961 pins as in the database (M4 4, M5 476, M6 3, M7 476, M9 2)
+    views_readback: pins     PASS 959 signal ports in the netlist, abstract and the three models; lsq_tile netlist 994 ports
+    views_readback: gds      PASS top cell lsq_top 150.444 by 430.380 um (as the database's die), 8 lsq_tile instances, 111 cells of the tile equal to build/lsq_tile/6_final.gds, 167 cells in all
+    views_readback: sdc      PASS both modes read without an unmatched object and write back line for line as handed off; func setup +3.69 ps at SS, hold +6.40 ps at FF, shift setup +403.01 ps at SS, hold +6.40 ps at FF
+    views_readback: liberty  PASS TT read, 959 ports timed, not compared; SS 1914 checks, model less flat at most +34.6 ps (hold at dc_store_valid), optimism left unexplained at most +3.7 ps (setup at scan_out[1]); FF 1914 checks, model less flat at most +18.1 ps (hold at dc_store_valid), optimism left unexplained at most +4.8 ps (setup at scan_out[1])
+    views_readback: PASS, report build/checks/views/readback.rpt
+    SIGNOFF PASS lsq_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed 26 of 26 items on the tile and 27 of 27 on the
+top, against the rows of this run in ``runs/signoff.csv``. The runs took
+about 21 and 41 minutes; the longest checks were the tile's mutants
+(1,305 s) and the top's deck (2,479 s). The handed-off SDC reads func
+setup at SS 0.04 ps under sign-off (+3.69 against +3.73 ps). In release
+1.0 that gap was 1.46 ps (run views-clean).
+
+This build is not named a release: the integration notes
+(doc/integration.rst) give the pin latencies, port slacks and supply
+figures of release 1.0, and they were not computed again on it.
+
 Not checked here
 ----------------
 
-- The hand-off views (``make views``, ``make views-check``) and
-  ``signoff run --release`` were not run on this build. The views, the
-  integration notes and the release bars are those of release 1.0.
+- The integration notes' figures on this build.
 - The top's south pin band spot has no fix.
 - Every instance run takes u_tile0's virus activity, as in runs ir-maps,
   ir-maps-clean and ir-maps-pass.

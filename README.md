@@ -40,19 +40,24 @@ unless another run is named.
   the combined IR sum, and the bad-input case of each check.
 - **Flat timing passes** in func and shift at SS and FF. Setup is +3.7 ps
   at SS and hold +5.8 ps at FF. The top's ECO now keeps 16 ps of hold at
-  FF on input paths, so flat input hold follows the tiles' clock lead.
+  FF on input paths. That covers, on this build, the tiles' clock lead,
+  which flat timing takes into its port reference.
 - **IR maps** of every tile instance at its own sites (`make ir-maps`):
   the worst combined sum is 1.390% at u_tile1 VSS, 1.737% at 1.25 x. The
   maps before (`runs/ir_top_1.0.png`, `runs/ir_tiles_1.0.png`) and after
   (`runs/ir_top.png`, `runs/ir_tiles.png`) use the same scales.
+- **Release bars and views on this build**: `signoff run --release`
+  gave SIGNOFF PASS on the tile (28 checks) and the top (30 checks), with
+  every recorded figure matching. `make views` and `make views-check`
+  wrote and read back all 11 hand-off views (run top-ir-closure).
 
-**Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the
-hand-off.** Its `make signoff` from a clean checkout passed at both
-levels in 7,009 s (run clean-signoff-pass), and `signoff run --release`
-passed on both levels (run release-1.0). Its hand-off views (run
-views-clean), integration notes (doc/integration.rst) and release bars
-were not redone on the build above, and `signoff run --release` was not
-run on it.
+**Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the named
+release.** Its `make signoff` from a clean checkout passed at both levels
+in 7,009 s (run clean-signoff-pass), and `signoff run --release` passed
+on both levels (run release-1.0). The integration notes
+(doc/integration.rst) give that build's pin latencies, port slacks and
+supply figures. They were not computed again on the build above, which
+is therefore not named a release.
 
 The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
@@ -97,12 +102,14 @@ Known weaknesses, not yet mended:
   that agrees (run top-eco-flat-margin).
 - The block's timing model holds the latest clock-to-output of each arc,
   so hold at its outputs reads up to 36.0 ps (SS) and 18.6 ps (FF) more
-  optimistic than flat timing, at `dc_store_valid` (run views-clean). Its
+  optimistic than flat timing, at `dc_store_valid` (run views-clean;
+  34.6 and 18.1 ps on the build of run top-ir-closure). Its
   `clk` insertion arcs do not agree with the pin latencies of the
   integration notes, and the cause has not been traced.
-- The handed-off SDC reads func setup at SS 1.46 ps under sign-off's
-  figure on the same files (+0.39 against +1.85 ps, run views-clean); the
-  cause has not been traced.
+- The handed-off SDC of release 1.0 reads func setup at SS 1.46 ps under
+  sign-off's figure on the same files (+0.39 against +1.85 ps, run
+  views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
+  The cause has not been traced.
 - IR hot spots (run top-ir-closure). Spots S1 (the spine's edges) and T1
   (the tile's north rows) are cleared. The top's worst drop is now on
   VSS in the south pin band (7.60 mV at (129.06, 1.62) um), among the
@@ -123,9 +130,9 @@ Known weaknesses, not yet mended:
 
 Open work:
 
-1. The views, integration notes and `signoff run --release` on the build
-   of run top-ir-closure. A clean checkout's `make signoff` from
-   synthesis is also still to be run on it.
+1. The integration notes' figures on the build of run top-ir-closure,
+   and a clean checkout's `make signoff` from synthesis on it, before it
+   is named a release.
 2. The top's south pin band drop (7.60 mV VSS). The limit holds
    (combined 1.737% at 1.25 times virus power, against 3%).
 

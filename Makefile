@@ -150,7 +150,10 @@ export TILE_SLOW_LIB     := $(TILE_BUILD)/views/lsq_tile_SS.lib
 export TILE_TYPICAL_LIB  := $(TILE_BUILD)/views/lsq_tile_TT.lib
 export TILE_FAST_LIB     := $(TILE_BUILD)/views/lsq_tile_FF.lib
 export TILE_GDS          := $(TILE_BUILD)/6_final.gds
+export TILE_NETLIST      := $(TILE_BUILD)/views/lsq_tile.v
 TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB)
+# The tiles' clock arrival as the top's clock tree and ECO see it
+TILE_CLOCK   := flow/scripts/tile_clock.tcl $(TILE_NETLIST)
 endif
 
 # ---- Stages ----------------------------------------------------------------
@@ -215,7 +218,7 @@ cts: place
 	@$(STAGE) --name $(LEVEL)/cts --stamp $(BUILD)/6_cts.stamp \
 	  --log $(BUILD)/logs/6_cts.log \
 	  --inputs $(BUILD)/5_place.odb $(CONSTRAINTS) $(COMMON_TCL) $(CTS_SCRIPT) flow/scripts/hold.tcl \
-	           flow/scripts/restitch.tcl \
+	           flow/scripts/restitch.tcl $(TILE_CLOCK) \
 	  --outputs $(BUILD)/6_cts.odb --vars $(CTS_VARS) --fail-on $(LOG_FAIL) \
 	  -- $(OPENROAD_RUN) $(CTS_SCRIPT)
 	@cat $(BUILD)/reports/cts_summary.txt
@@ -241,17 +244,19 @@ route: groute
 export ECO_HOLD_MARGIN ?= 5
 export ECO_SWAP ?= 0
 export ECO_LEAF_FLAVOUR ?= 0
-# Hold margins of paths from input ports, by corner, and the setup margin of
-# paths launched from a block's outputs (the level's config says why)
-export ECO_INPUT_HOLD_MARGIN_FAST ?= $(ECO_HOLD_MARGIN)
-export ECO_INPUT_HOLD_MARGIN_SLOW ?= $(ECO_HOLD_MARGIN)
+# Allowance on the input hold margin of a level with tiles, and the setup
+# margin of paths launched from a block's outputs (the level's config says
+# why); slew margin under the Liberty limit, in percent
+export ECO_INPUT_HOLD_ALLOWANCE ?= 0
 export ECO_BOUNDARY_SETUP_MARGIN ?= 0
+export ECO_SLEW_MARGIN ?= 0
+export ECO_SLEW_LIMIT ?= 320
 export ECO_SETUP_SPLIT_FANOUT ?= 0
 export ECO_SETUP_SPLIT_SLACK ?= 0
 export ECO_SETUP_TARGET ?= 0
-ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP ECO_LEAF_FLAVOUR ECO_INPUT_HOLD_MARGIN_FAST \
-                ECO_INPUT_HOLD_MARGIN_SLOW ECO_BOUNDARY_SETUP_MARGIN ECO_SETUP_SPLIT_FANOUT ECO_SETUP_SPLIT_SLACK \
-                ECO_SETUP_TARGET
+ECO_VARS     := $(ROUTE_VARS) ECO_HOLD_MARGIN ECO_SWAP ECO_LEAF_FLAVOUR ECO_INPUT_HOLD_ALLOWANCE \
+                ECO_BOUNDARY_SETUP_MARGIN ECO_SETUP_SPLIT_FANOUT ECO_SETUP_SPLIT_SLACK \
+                ECO_SETUP_TARGET ECO_SLEW_MARGIN ECO_SLEW_LIMIT
 ECO_FAIL     := "[ERROR ODB" "[ERROR GRT" "[ERROR RSZ" "[ERROR DPL" "[ERROR EST" "[ERROR RCX" \
                 "[ERROR STA" "[WARNING STA-036" "[WARNING STA-0471]"
 ROUTED       := $(if $(ROUTED_ECO),7_3_eco,7_2_route)
@@ -275,7 +280,7 @@ eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/7_3_eco.stamp \
 	  --log $(BUILD)/logs/7_3_eco.log \
 	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/hold.tcl \
-	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) $(ECO_REPAIR) \
+	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) $(ECO_REPAIR) $(TILE_CLOCK) \
 	  --outputs $(BUILD)/7_2_route.spef $(BUILD)/7_3_eco.odb --vars $(ECO_VARS) --fail-on $(ECO_FAIL) \
 	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl $(SWAP_STEP)$(REPAIR_STEP)'
 	@cat $(BUILD)/reports/eco_summary.txt $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/reports/eco_swap.txt) \

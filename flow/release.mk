@@ -4,6 +4,9 @@
 RELEASE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 SIGNOFF_CMD  ?= signoff
+# Every stage's result depends on its thread count, which its stamp holds,
+# so the signed-off build and the views are made at one fixed count
+override SIGNOFF_THREADS := 12
 STA          ?= sta
 RELEASE_PY   ?= python3
 SIGNOFF_OUT  := build/signoff
@@ -26,8 +29,8 @@ MISSES  := $(SIGNOFF_OUT)/make_signoff_misses.txt
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(MISSES)
-	$(MAKE) LEVEL=lsq_tile gds || echo tile_gds >> $(MISSES)
-	$(MAKE) LEVEL=lsq_top gds || echo top_gds >> $(MISSES)
+	$(MAKE) LEVEL=lsq_tile gds NUM_CORES=$(SIGNOFF_THREADS) || echo tile_gds >> $(MISSES)
+	$(MAKE) LEVEL=lsq_top gds NUM_CORES=$(SIGNOFF_THREADS) || echo top_gds >> $(MISSES)
 	$(RELEASE_PY) scripts/power_sources.py --top build/lsq_top/6_final.odb --tile build/lsq_tile/6_final.odb \
 	  || echo power_sources >> $(MISSES)
 	$(SIGNOFF_CMD) run signoff/lsq_tile.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_tile || echo signoff_tile >> $(MISSES)
@@ -163,8 +166,8 @@ signed_off = $(RELEASE_PY) -c 'import hashlib, json, sys; \
   $(SIGNOFF_OUT)/$(1)/report.json build/$(1)/6_final.odb build/$(1)/6_final.gds
 
 views:
-	$(MAKE) LEVEL=lsq_tile gds
-	$(MAKE) LEVEL=lsq_top gds abstract handoff-sdc
+	$(MAKE) LEVEL=lsq_tile gds NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) LEVEL=lsq_top gds abstract handoff-sdc NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory views-files
 
 views-files:

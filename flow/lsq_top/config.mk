@@ -77,27 +77,22 @@ export GROUTE_CRITICAL_NETS   = 10
 # setup by threshold swaps that change no wire
 export ROUTED_ECO             = 1
 export ECO_SWAP               = 1
-# Flat timing of the routed top reads input hold 5.6 ps (FF) and 11.2 ps
-# (SS) under the views' figures, since its port reference takes the tiles'
-# registers into the mean clock arrival, and the paths from tile outputs
-# 5.3 ps worse at SS (run top-eco-markers). The ECO keeps those differences
-# on top of its margins, so that both ways of timing the top meet. With
-# 8 ps kept on the tile outputs, flat timing at SS still missed by 0.1 ps on
-# u_tile3/fwd_young[1] to u_search.fwd_data[92], where the views read
-# +10.0 ps: the difference runs from 5 to 10 ps by tile output, so the
-# setup margin was 14 ps (run top-eco-flat-margin). On the top with the
-# spine's edge pairs flat timing read u_tile3/fwd_young[1] to
-# u_search.fwd_data[90] at -6.5 ps where the views read +15.3 ps: the
+# Flat timing of the routed top reads input hold under the views' figures,
+# since its port reference takes the tiles' registers into the mean clock
+# arrival; the ECO adds to its input hold margin the distance by which that
+# mean lies ahead of the views' reference, from the tiles' clock lead, plus
+# this allowance for what the estimate leaves out (eco.tcl derives it).
+export ECO_INPUT_HOLD_ALLOWANCE   = 6
+# Paths from the tile outputs read 5.3 ps worse flat at SS (run
+# top-eco-markers). With 8 ps kept on the tile outputs, flat timing at SS
+# still missed by 0.1 ps on u_tile3/fwd_young[1] to u_search.fwd_data[92],
+# where the views read +10.0 ps: the difference runs from 5 to 10 ps by
+# tile output, so the setup margin was 14 ps (run top-eco-flat-margin). On
+# the top with the spine's edge pairs flat timing read u_tile3/fwd_young[1]
+# to u_search.fwd_data[90] at -6.5 ps where the views read +15.3 ps: the
 # tile's output buffer drives 29.5 fF of the top's wire to a buffer 44 ps
 # away, which the view's delay table takes as a lumped load. The margin is
-# 24 ps (run top-ir-spine-edges). On the top with the spine's edge pairs
-# over the tile with its north pair, the tiles' registers led the spine's
-# by 2.4 to 11.6 ps at FF (7.0 ps on average, against 2.4 ps in the release
-# build), and flat timing read agu_store_addr[1] to
-# u_search.g_store_pins[0].addr[1] 1.1 ps under 0 at FF with 11 ps kept
-# there by the views. The FF input margin is 16 ps (run top-ir-closure).
-export ECO_INPUT_HOLD_MARGIN_FAST = 16
-export ECO_INPUT_HOLD_MARGIN_SLOW = 17
+# 24 ps (run top-ir-spine-edges).
 export ECO_BOUNDARY_SETUP_MARGIN  = 24
 # Nets of 24 loads or more on paths under 0 ps of setup are split along
 # their longer side: with the spine's edge pairs, the drain's entry
@@ -108,6 +103,13 @@ export ECO_BOUNDARY_SETUP_MARGIN  = 24
 # (rob_flush_store_index[5] to the store queue's tail), where the release
 # build read +2.5 ps (run top-ir-spine-edges).
 export ECO_LEAF_FLAVOUR           = 0
+# Slew is repaired to 2% under the Liberty limit. A clean rebuild's ECO left
+# the net into fwd_data[151]'s output buffer at most at 320 ps on the route
+# stage's extraction, where sign-off's own extraction of the final layout
+# read 322.3 ps: a gap of at least 2.3 ps (0.7%), whose upper end that build
+# did not keep. The ECO and final stages now write the 200 worst slew pins,
+# so that the gap is measured on the next build.
+export ECO_SLEW_MARGIN            = 2
 export ECO_SETUP_SPLIT_FANOUT     = 24
 export ECO_SETUP_SPLIT_SLACK      = 0
 # The threshold swaps aim 3 ps above 0, against the sign-off's reading

@@ -58,10 +58,11 @@ if {$reference eq ""} {
     error "the SDC chose no reference register for clk"
 }
 set reference_line [format "%-22s %s" reference [get_full_name $reference]]
+set reference_offset {}
 foreach corner {slow fast} {
     set latency [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk $corner]
-    append reference_line [format "  %s %+.1f ps" $corner \
-        [expr {1e12 * $latency - [mean_clock_arrival clk $corner]}]]
+    dict set reference_offset $corner [expr {1e12 * $latency - [mean_clock_arrival clk $corner]}]
+    append reference_line [format "  %s %+.1f ps" $corner [dict get $reference_offset $corner]]
 }
 puts $reference_line
 
@@ -152,6 +153,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Edits -----------------------------------------------------------------
+# The marker report of a repair step after this route belongs to an earlier
+# run of the stage
+file delete $build/reports/eco_repair_drc.rpt
 remove_fillers
 global_route -start_incremental
 
@@ -160,7 +164,20 @@ global_route -start_incremental
 # (EST-0027), which left a 46-load net of the forward pick at 340 ps where
 # the extraction reads it. Each net over the limit on the SPEF first gives
 # its farther half of loads to a buffer set down among them.
+#
+# The limit is read here on the route stage's extraction, before the ECO's
+# own edits and reroute, and sign-off extracts the final layout afresh. A
+# level can therefore ask for a margin under the Liberty limit (percent),
+# which both this split and repair_design keep. This session's limit is
+# tightened to match; the SDC files keep the Liberty limit.
+set slew_margin [expr {double($::env(ECO_SLEW_MARGIN))}]
+if {$slew_margin > 0} {
+    set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $slew_margin / 100.0)}]
+    set_max_transition $slew_limit [current_design]
+    puts [format "eco: slew limit %.1f ps, %.1f%% under %.1f ps" $slew_limit $slew_margin $::env(ECO_SLEW_LIMIT)]
+}
 report_check_types -max_slew -violators > $build/reports/eco_slew_before.txt
+report_check_types -max_slew -max_count 200 -verbose > $build/reports/eco_slew_worst.txt
 set slew_nets {}
 set handle [open $build/reports/eco_slew_before.txt]
 foreach line [split [read $handle] \n] {
@@ -285,16 +302,35 @@ repair_design
 # its setup slack keeps four times the added delay.
 #
 # A path from an input port takes a margin of its own at each corner. The
-# port budgets count from the mean clock arrival of the level's registers.
-# With the tiles as timing views, that mean leaves out the tiles' own
-# registers; timed flat, it takes them in, and the input edge moves. On the
-# top of run clean-signoff after its ECO, flat timing read the worst input
-# hold 5.6 ps under the views' figure at FF and 11.2 ps under it at SS
-# (run top-eco-markers). The input margins are the level margin plus that
-# difference, so that both ways of timing the layout keep the hold.
-set input_margin [dict create \
-    fast [expr {double($::env(ECO_INPUT_HOLD_MARGIN_FAST))}] \
-    slow [expr {double($::env(ECO_INPUT_HOLD_MARGIN_SLOW))}]]
+# port budgets count from the register nearest the mean clock arrival of
+# the level's registers. With the tiles as timing views, that mean leaves
+# out the tiles' own registers; timed flat, it takes them in, and where the
+# tiles lead, the input edge moves earlier. Where the level has tiles, the
+# input margin is the level margin, plus the distance by which the flat
+# mean lies ahead of this session's reference register (from the tiles'
+# clock lead on these wires and their register count), plus an allowance
+# for what that estimate leaves out: the view's clock tree delay is the
+# midpoint of the tile's earliest and latest register, not their mean, and
+# flat timing takes the register nearest the mean, not the mean. On the top
+# of run top-ir-closure's first attempt, the tiles led by 7.0 ps at FF
+# (a flat mean about 6.4 ps ahead), and flat timing read an input path
+# 12.1 ps under the views' figure: the allowance is 6 ps.
+set input_margin [dict create fast $margin slow $margin]
+set input_line [format "%-22s" input_hold_margin]
+if {[llength [get_pins -quiet u_tile*/clk]]} {
+    source flow/scripts/tile_clock.tcl
+    set shift [flat_mean_shift]
+    set allowance [expr {double($::env(ECO_INPUT_HOLD_ALLOWANCE))}]
+    foreach corner {fast slow} {
+        set ahead [expr {[dict get $reference_offset $corner] - [dict get $shift $corner]}]
+        dict set input_margin $corner [expr {$margin + max(0.0, $ahead) + $allowance}]
+        append input_line [format "  %s %.1f ps (flat mean %+.1f ps, reference %+.1f ps)" $corner \
+            [dict get $input_margin $corner] [dict get $shift $corner] [dict get $reference_offset $corner]]
+    }
+} else {
+    append input_line [format "  fast %.1f ps  slow %.1f ps (no tiles)" $margin $margin]
+}
+puts $input_line
 set failing {}
 set input_pins 0
 foreach scene {fast slow} {
@@ -513,6 +549,7 @@ foreach inst [$block getInsts] {
 set report [open $build/reports/eco_summary.txt w]
 puts $report [join $summary \n]
 puts $report $reference_line
+puts $report $input_line
 puts $report [format "%-22s %d (%d split)" slew_nets [dict size $slew_nets] $slew_buffers]
 puts $report [format "%-22s %d (%d buffers)" setup_split_nets $split_nets $split_buffers]
 puts $report [format "%-22s %d" slower_leaves [llength $leaf_swaps]]

@@ -37,6 +37,7 @@ foreach corner {slow fast} {
 }
 report_clock_skew -digits 1 > $build/reports/final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_drv.txt
+report_check_types -max_slew -max_count 200 -verbose > $build/reports/final_slew_worst.txt
 
 # ---- Summary ---------------------------------------------------------------
 set cell_area 0.0
@@ -60,13 +61,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Markers are counted in the report of the last route of the database: the
+# route stage's, the ECO's, or the report of a level's repair step after the
+# ECO's route, which the ECO stage removes before it routes. A route that
+# left no report is not counted as clean.
 set router_markers 0
-set drc_report $build/reports/[expr {$::env(ROUTED) eq "7_3_eco" ? "eco_drc.rpt" : "route_drc.rpt"}]
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set router_markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+if {$::env(ROUTED) ne "7_3_eco"} {
+    set drc_report route_drc.rpt
+} elseif {[file exists $build/reports/eco_repair_drc.rpt]} {
+    set drc_report eco_repair_drc.rpt
+} else {
+    set drc_report eco_drc.rpt
 }
+if {![file exists $build/reports/$drc_report]} {
+    error "no marker report $drc_report of the last route"
+}
+set handle [open $build/reports/$drc_report]
+set router_markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 set report [open $build/reports/final_summary.txt w]
 puts $report [format "%-22s %s" design $design]
@@ -84,7 +96,7 @@ puts $report [format "%-22s %.1f%%" cell_utilization \
     [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
 puts $report [format "%-22s %d" hold_buffers $hold_buffers]
 puts $report [format "%-22s %d" dummy_clock_loads $dummy_loads]
-puts $report [format "%-22s %d" router_markers $router_markers]
+puts $report [format "%-22s %d (%s)" router_markers $router_markers $drc_report]
 puts $report [format "%-22s %d" antenna_violations $antenna_violations]
 close $report
 puts [exec cat $build/reports/final_summary.txt]

@@ -14,15 +14,25 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-**The committed flow's build is signed off at both levels, with the IR hot
-spots S1 and T1 cleared (run top-ir-closure, commit e5cde5e).** `make
-signoff NUM_CORES=8 SIGNOFF_ARGS=--record` ended with `make signoff:
-SIGNOFF PASS at both levels and every own check passed`. That run reused
-the tile's stages and the top's stages through detailed route, with
-unchanged inputs, from the build of run tile-ir-north-pair; it ran from
-the top's ECO onwards (6,029 s). Its figures are in `runs/signoff.csv`,
-written by that run's `--record`, and the table below comes from it
-unless another run is named.
+**Main does not rebuild to a pass.** `make signoff NUM_CORES=12` on a
+fresh clone of commit 9aa5bff, with build/ and HOME empty, ended after
+22,965 s with `make signoff: FAIL in signoff_top verdict_top`. The tile
+passed (`SIGNOFF PASS lsq_tile: 28 passed`, setup +1.847 ps, hold
++5.352 ps). The top failed one check, electrical:
+`fail slew/func/SS: 1 pins over; worst output15085/A 0.3223 ns (at most
+0.32)`, the output buffer of `fwd_data[151]`, and the same in shift. Its
+setup was +3.07 ps and hold +6.93 ps, with 4,093 hold buffers, and every
+own check and flat timing passed. The ECO splits a net only where its own
+read, on the route stage's extraction, is over the limit, so a net that
+sign-off's fresh extraction reads 2.3 ps higher fails. The ECO now keeps a
+stated slew margin under the limit (`ECO_SLEW_MARGIN`), and `make signoff`
+runs every stage at 12 threads whatever `NUM_CORES` says. Neither has
+been through a clean `make signoff` yet.
+
+The figures below come from run top-ir-closure (commit e5cde5e), which
+passed at both levels but reused the tile's stages and the top's stages
+through detailed route from an earlier build made at 8 threads. It is not
+what a checkout rebuilds.
 
 - **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.85 ps at SS,
   hold +6.0 ps at FF (+5.35 ps at SS), 56 hold buffers, 0 router

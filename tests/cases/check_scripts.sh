@@ -45,6 +45,20 @@ expect floorplan_top_channel "FAIL  channel_1_2                12.000 um, blocke
     CHECK_LEFS="$tech_lef tests/cases/bad_top_tile.lef" \
     openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Hold-buffer census: a database that is not there, a tile without scan_en,
+# and a hold buffer whose fan-in has an open gate input
+cell_lef=$(dirname $tech_lef)/asap7sc7p5t_28_L_1x_220121a.lef
+census=(env CENSUS_LEVEL=lsq_tile CENSUS_LEFS="$tech_lef $cell_lef" CENSUS_REPORT=$work/census.txt)
+expect census_missing "census: no database tests/cases/missing.odb" \
+    "${census[@]}" CENSUS_DB=tests/cases/missing.odb \
+    openroad -exit -no_init -no_splash scripts/hold_census.tcl
+expect census_no_scan_en "census: lsq_tile has no scan_en port" \
+    "${census[@]}" CENSUS_DB=tests/cases/census_no_scan_en.def \
+    openroad -exit -no_init -no_splash scripts/hold_census.tcl
+expect census_open_input "census: valid/B is unconnected" \
+    "${census[@]}" CENSUS_DB=tests/cases/census_open_input.def \
+    openroad -exit -no_init -no_splash scripts/hold_census.tcl
+
 # Feed points, written under the work folder so that a pass would not
 # overwrite the committed ones
 sources=(--top-out $work/power_sources/lsq_top.sources.toml --tile-out $work/power_sources/lsq_tile.sources.toml

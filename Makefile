@@ -12,7 +12,7 @@ LEVELS       := lsq_tile lsq_top
 STAGES       := synth floorplan pdn scan place abstract
 LEVEL_TARGETS := $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES) check clean))
 
-.PHONY: all tile top check check-bad-input ci model checks picture picture-route cts groute route eco final gds $(STAGES) $(LEVEL_TARGETS)
+.PHONY: all tile top check check-bad-input ci model checks census picture picture-route cts groute route eco final gds $(STAGES) $(LEVEL_TARGETS)
 
 ifeq ($(LEVEL),)
 
@@ -33,6 +33,11 @@ synth floorplan pdn scan place check:
 
 abstract check-bad-input:
 	$(MAKE) LEVEL=lsq_tile $@
+
+# Hold-buffer census of both levels at one stage
+census:
+	$(MAKE) LEVEL=lsq_tile census
+	$(MAKE) LEVEL=lsq_top census
 
 # Back end of the tile
 cts groute route eco final gds:
@@ -157,7 +162,7 @@ TILE_CLOCK   := flow/scripts/tile_clock.tcl $(TILE_NETLIST)
 endif
 
 # ---- Stages ----------------------------------------------------------------
-.PHONY: tile-views run-script cts groute route eco final gds views handoff-sdc
+.PHONY: tile-views run-script cts groute route eco final gds views handoff-sdc census
 
 synth:
 	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
@@ -344,6 +349,14 @@ run-script:
 
 check:
 	CHECK_LEVEL=$(LEVEL) CHECK_DESIGN=$(BUILD)/5_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# Hold-buffer census of one database from 6_cts on, e.g. STAGE_DB=6_cts.
+# It reads only files, so it never starts a stage.
+STAGE_DB     ?= 6_final
+
+census:
+	CENSUS_LEVEL=$(LEVEL) CENSUS_DB=$(BUILD)/$(STAGE_DB).odb CENSUS_BUILD=$(BUILD) \
+	  CENSUS_REPORT=build/checks/census/$(LEVEL)_$(STAGE_DB).txt $(OPENROAD_RUN) scripts/hold_census.tcl
 
 # The check must fail on a floorplan that breaks its targets
 check-bad-input:

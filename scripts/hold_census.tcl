@@ -451,7 +451,7 @@ proc listed {counts} {
 
 set lines {}
 line level               $level
-line database            [file normalize $design_path]
+line database            $design_path
 line stage               $stage
 line hold_buffers        $hold_total
 line hold_buffer_area    [format "%.1f um2" $hold_area]

@@ -179,6 +179,7 @@ Other targets:
 | `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the Liberty models against flat timing of the netlists and SPEF at SS and FF |
 | `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |
 | `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |
+| `make LEVEL=lsq_top census STAGE_DB=6_cts` | Hold buffers of one level's database (6_cts, 7_1_groute, 6_final) by class, with their area and masters, the cells against the synthesized count, dummy clock loads and the scan_en tree's depth, in `build/checks/census/LEVEL_STAGE.txt`; `make census` does both levels |
 | `make checks` | Scan shift simulation, four-state reset check and SLVT share on both placed levels |
 | `make model` | The two Murphi models (outside CI, needs the Debian package rumur) |
 

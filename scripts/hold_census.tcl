@@ -265,6 +265,34 @@ proc fan_in {net} {
 }
 set fan_in {}
 
+# 1 when the fan-in of a net through repeaters and combinational logic
+# holds an input port, whatever else it holds
+proc has_port {net} {
+    set id [$net getId]
+    if {[dict exists $::has_port $id]} {
+        set known [dict get $::has_port $id]
+        if {$known eq "open"} {
+            error "census: combinational loop through net [$net getName]"
+        }
+        return $known
+    }
+    dict set ::has_port $id open
+
+    lassign [source_of $net] kind name driver
+    set result [expr {$kind eq "port"}]
+    if {$kind eq "logic"} {
+        foreach iterm [input_iterms [$driver getInst]] {
+            if {[has_port [$iterm getNet]]} {
+                set result 1
+                break
+            }
+        }
+    }
+    dict set ::has_port $id $result
+    return $result
+}
+set has_port {}
+
 # ---- Scan enable tree ------------------------------------------------------
 # Every buffer reached from scan_en through buffers alone is on the tree,
 # and every other pin that the tree reaches must be an SE pin or a tile's
@@ -357,6 +385,9 @@ foreach inst [$block getInsts] {
             }
             state {
                 set class other
+                if {$kind eq "logic"} {
+                    set kind [expr {[has_port $in] ? "mixed logic" : "state logic"}]
+                }
                 if {[llength $other_examples] < 5} {
                     lappend other_examples "[$inst getName] ($name)"
                 }
@@ -469,7 +500,8 @@ if {[llength $other_examples]} {
 }
 
 lappend lines ""
-lappend lines "Hold buffers by class. The source is found through repeaters."
+lappend lines "Hold buffers by class. The source is found through repeaters, and mixed"
+lappend lines "logic has input ports as well as state in its fan-in."
 lappend lines ""
 set format "%-11s %8s %11s  %s"
 row $format Class Buffers "Area (um2)" Sources

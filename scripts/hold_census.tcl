@@ -149,8 +149,7 @@ proc scan_sink {iterm} {
     expr {[is_kit_cell $master] && $pin eq "SI"}
 }
 
-# 1 when every sink reached from start through repeaters is a scan sink,
-# 0 at the first other sink
+# Scan sinks alone, through repeaters
 proc ends_on_scan {start} {
     set queue [list $start]
     set seen {}
@@ -189,8 +188,7 @@ proc ends_on_scan {start} {
 }
 
 # ---- Sources through repeaters and logic -----------------------------------
-# Kind (port, tie, register, tile or logic), name and driving pin of the
-# source of a net, walking back through repeaters
+# Source through repeaters: kind, name, driving pin
 proc source_of {net} {
     for {set step 0} {$step < 1000} {incr step} {
         set bterm [input_port $net]
@@ -265,8 +263,7 @@ proc fan_in {net} {
 }
 set fan_in {}
 
-# 1 when the fan-in of a net through repeaters and combinational logic
-# holds an input port, whatever else it holds
+# Any input port in the fan-in
 proc has_port {net} {
     set id [$net getId]
     if {[dict exists $::has_port $id]} {
@@ -304,6 +301,7 @@ if {$scan_port eq "NULL"} {
 if {[$scan_port getNet] eq "NULL"} {
     error "census: port scan_en is on no net"
 }
+# Breadth first from the port
 set scan_tree {}
 set scan_sinks [dict create flop 0 gate 0 tile 0]
 set scan_depth -1
@@ -365,6 +363,7 @@ set masters {}
 set by_master {}
 set other_examples {}
 
+# Class of each buffer
 foreach inst [$block getInsts] {
     if {![regexp {(^|/)(hold|eco_hold)\d} [$inst getName]]} continue
     set master [$inst getMaster]
@@ -407,6 +406,7 @@ foreach inst [$block getInsts] {
     dict incr by_master "[$master getName] $class"
 }
 
+# Totals
 set hold_total 0
 set hold_area 0.0
 foreach class $classes {
@@ -444,8 +444,7 @@ if {[llength $unplaced]} {
 }
 
 # ---- Synthesized cells -----------------------------------------------------
-# Without the synthesis report, the netlist is counted by the script that
-# writes that report
+# Synthesis report, else the netlist by cell_mix.py
 set synth_report $build/reports/synth_cells.txt
 set synth_netlist $build/1_synth.v
 if {[file isfile $synth_report]} {
@@ -480,6 +479,7 @@ proc listed {counts} {
     return [join $parts ", "]
 }
 
+# Key figures
 set lines {}
 line level               $level
 line database            $design_path
@@ -499,6 +499,7 @@ if {[llength $other_examples]} {
     line other_first     [join $other_examples ", "]
 }
 
+# Class table
 lappend lines ""
 lappend lines "Hold buffers by class. The source is found through repeaters, and mixed"
 lappend lines "logic has input ports as well as state in its fan-in."
@@ -517,6 +518,7 @@ foreach class $classes {
     row "%-11s %s" $class [dict get $rules $class]
 }
 
+# Master table
 lappend lines ""
 lappend lines "Hold buffers by cell master."
 lappend lines ""
@@ -532,6 +534,7 @@ foreach master [lsort [dict keys $masters]] {
     row $format {*}$fields
 }
 
+# Written and printed
 file mkdir [file dirname $report_path]
 set handle [open $report_path w]
 puts $handle [join $lines \n]

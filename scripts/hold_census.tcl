@@ -517,6 +517,11 @@ lappend lines ""
 foreach class $classes {
     row "%-11s %s" $class [dict get $rules $class]
 }
+lappend lines ""
+lappend lines "Hold buffers are the instances named (^|/)(hold|eco_hold)\\d, dummy loads those"
+lappend lines "named (^|/)clkload\\d. Repeaters are the kit's buffers and inverters. A kit cell"
+lappend lines "with a CLK pin is a register, latch or clock gate, and any other is"
+lappend lines "combinational logic."
 
 # Master table
 lappend lines ""

@@ -263,32 +263,15 @@ proc fan_in {net} {
 }
 set fan_in {}
 
-# Any input port in the fan-in
-proc has_port {net} {
-    set id [$net getId]
-    if {[dict exists $::has_port $id]} {
-        set known [dict get $::has_port $id]
-        if {$known eq "open"} {
-            error "census: combinational loop through net [$net getName]"
-        }
-        return $known
-    }
-    dict set ::has_port $id open
-
-    lassign [source_of $net] kind name driver
-    set result [expr {$kind eq "port"}]
-    if {$kind eq "logic"} {
-        foreach iterm [input_iterms [$driver getInst]] {
-            if {[has_port [$iterm getNet]]} {
-                set result 1
-                break
-            }
+# 1 when some input of a gate has a fan-in of input ports alone
+proc port_fed_input {driver} {
+    foreach iterm [input_iterms [$driver getInst]] {
+        if {[$iterm getNet] ne "NULL" && [fan_in [$iterm getNet]] eq "port"} {
+            return 1
         }
     }
-    dict set ::has_port $id $result
-    return $result
+    return 0
 }
-set has_port {}
 
 # ---- Scan enable tree ------------------------------------------------------
 # Every buffer reached from scan_en through buffers alone is on the tree,
@@ -347,12 +330,16 @@ if {$scan_depth < 0} {
 # scan_en is itself an input port, and a scan_in port's buffers end on
 # scan sinks, so both come ahead of input_port. Repeaters are buffers and
 # inverters; the scan_en tree passes through buffers alone.
+# A path is walked back through repeaters and through gates whose fan-in is
+# input ports and ties alone, and starts where the walk stops. The gate
+# ahead of an enable register's D pin also takes that register's output,
+# so a port's path stops there, and it counts by the gate's port-fed input.
 set classes {scan_en scan_hop input_port other}
 set rules {
     scan_en    "on the scan_en tree: reached from the scan_en port through buffers alone"
     scan_hop   "every sink through repeaters is a scan flop's SI, a tile's scan_in or a scan_out port"
-    input_port "fan-in through repeaters and combinational logic is input ports and tie cells alone"
-    other      "fan-in through repeaters and combinational logic holds a register, latch, clock gate or tile output"
+    input_port "the path starts at an input port, or at a gate with an input fed by input ports alone"
+    other      "the path starts at a register, latch, clock gate or tile output, or at a gate with no such input"
 }
 foreach class $classes {
     set count($class) 0
@@ -381,14 +368,22 @@ foreach inst [$block getInsts] {
         switch [fan_in $in] {
             port {
                 set class input_port
+                if {$kind eq "logic"} {
+                    set kind "port logic"
+                }
             }
             state {
-                set class other
-                if {$kind eq "logic"} {
-                    set kind [expr {[has_port $in] ? "mixed logic" : "state logic"}]
-                }
-                if {[llength $other_examples] < 5} {
-                    lappend other_examples "[$inst getName] ($name)"
+                if {$kind eq "logic" && [port_fed_input $driver]} {
+                    set class input_port
+                    set kind "port-fed gate"
+                } else {
+                    set class other
+                    if {$kind eq "logic"} {
+                        set kind "other gate"
+                    }
+                    if {[llength $other_examples] < 5} {
+                        lappend other_examples "[$inst getName] ($name)"
+                    }
                 }
             }
             const {
@@ -501,8 +496,7 @@ if {[llength $other_examples]} {
 
 # Class table
 lappend lines ""
-lappend lines "Hold buffers by class. The source is found through repeaters, and mixed"
-lappend lines "logic has input ports as well as state in its fan-in."
+lappend lines "Hold buffers by class, with the start of the path through the buffer."
 lappend lines ""
 set format "%-11s %8s %11s  %s"
 row $format Class Buffers "Area (um2)" Sources
@@ -521,7 +515,9 @@ lappend lines ""
 lappend lines "Hold buffers are the instances named (^|/)(hold|eco_hold)\\d, dummy loads those"
 lappend lines "named (^|/)clkload\\d. Repeaters are the kit's buffers and inverters. A kit cell"
 lappend lines "with a CLK pin is a register, latch or clock gate, and any other is"
-lappend lines "combinational logic."
+lappend lines "combinational logic. The path through a buffer is walked back through"
+lappend lines "repeaters, and through gates whose fan-in is input ports and tie cells alone"
+lappend lines "(a port logic start). It starts where the walk stops."
 
 # Master table
 lappend lines ""

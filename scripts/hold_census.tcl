@@ -266,7 +266,10 @@ set fan_in {}
 # 1 when some input of a gate has a fan-in of input ports alone
 proc port_fed_input {driver} {
     foreach iterm [input_iterms [$driver getInst]] {
-        if {[$iterm getNet] ne "NULL" && [fan_in [$iterm getNet]] eq "port"} {
+        if {[$iterm getNet] eq "NULL"} {
+            error "census: [pin_name $iterm] is unconnected"
+        }
+        if {[fan_in [$iterm getNet]] eq "port"} {
             return 1
         }
     }

@@ -13,9 +13,10 @@ an input fed in that way. The census stops with an error on whatever it
 cannot read or classify.
 
 It was run on the tile's ``6_cts.odb``, ``7_1_groute.odb`` and
-``6_final.odb`` and on the top's ``6_cts.odb`` of the build of 23 December,
-with the synthesized counts read from that build's ``reports/synth_cells.txt``
-(tile 21,947, top 15,678). Each database took under 4 s. The top gave::
+``6_final.odb`` and on the top's ``6_cts.odb`` and ``7_1_groute.odb`` of the
+build of 23 December, with the synthesized counts read from that build's
+``reports/synth_cells.txt`` (tile 21,947, top 15,678). Each database took
+under 6 s. The top's clock tree database gave::
 
     hold_buffers         3889
     hold_buffer_area     283.5 um2
@@ -35,16 +36,18 @@ lsq_tile 6_cts       18        18        0           0        0      1.3        
 lsq_tile 7_1_groute  18        18        0           0        0      1.3          23,186  142     22
 lsq_tile 6_final     56        22        34          0        0      4.1          23,227  142     22
 lsq_top 6_cts        3,889     164       3,718       4        3      283.5        24,853  25      10
+lsq_top 7_1_groute   3,900     175       3,718       4        3      284.3        24,872  25      10
 ===================  ========  ========  ==========  =======  =====  ===========  ======  ======  =======
 
 Every hold buffer is a BUFx2 (LVT). The cells, hold buffers and dummy loads
 agree with the stages' own summaries (tile ``groute_summary.txt`` 23,186 and
 18, ``final_summary.txt`` 23,227, 56 and 142; top ``cts_summary.txt`` 3,889
-hold buffers). The cells count leaves out the top's eight tile instances,
-which ``final_summary.txt`` counts. The tile's ``scan_en`` tree is the same
-at every stage, 230 buffers over 2,787 flop SE pins and 21 clock gate SE
-pins. The top's has 126 buffers, 4 of them hold buffers, against 215 buffers
-and a depth of 75 in run top-hold-census.
+hold buffers, ``groute_summary.txt`` 3,900). The top's global route summary
+counts 24,880 cells, the census's 24,872 and the eight tile instances.
+Between the two top databases only the scan hops grow, by 11. The tile's
+``scan_en`` tree is the same at every stage, 230 buffers over 2,787 flop SE
+pins and 21 clock gate SE pins. The top's has 126 buffers, 4 of them hold
+buffers, against 215 buffers and a depth of 75 in run top-hold-census.
 
 Of the top's input port paths, 2,825 start at a port and 891 at a gate with
 a port-fed input. In the three of these gates that were read, an AO21 ahead
@@ -57,4 +60,4 @@ two ``u_control.u_resize`` registers and one gate without a port-fed input.
 The census was shown to stop on bad inputs in ``tests/cases/check_scripts.sh``:
 a missing database, a tile without ``scan_en`` and a hold buffer behind a gate
 with an open input each end with exit 1 and their message. The top's
-``7_1_groute.odb`` and ``6_final.odb`` did not exist when the census was run.
+``6_final.odb`` did not exist when the census was run.

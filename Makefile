@@ -157,7 +157,7 @@ TILE_CLOCK   := flow/scripts/tile_clock.tcl $(TILE_NETLIST)
 endif
 
 # ---- Stages ----------------------------------------------------------------
-.PHONY: tile-views run-script cts groute route eco final gds views handoff-sdc
+.PHONY: tile-views run-script cts groute route eco final gds views early-views handoff-sdc
 
 synth:
 	@$(STAGE) --name $(LEVEL)/synth --stamp $(BUILD)/1_synth.stamp \
@@ -317,8 +317,22 @@ views:
 	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/abstract.tcl || exit 1; done'
 	@cat $(BUILD)/reports/views_SS.txt $(BUILD)/reports/views_TT.txt $(BUILD)/reports/views_FF.txt
 
+# Earliest-arc models beside the views, in files of their own, so that the
+# views that the level above reads stay as they are
+EARLY_FILES  := $(foreach corner,SS TT FF,$(BUILD)/views/$(LEVEL)_$(corner)_early.lib)
+
+early-views:
+	@$(STAGE) --name $(LEVEL)/early-views --stamp $(BUILD)/views_early.stamp \
+	  --log $(BUILD)/logs/views_early.log \
+	  --inputs $(BUILD)/6_final.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/early_model.tcl $(VIEW_FILES) \
+	           $(TILE_VIEWS) $(if $(TILE_VIEWS),$(foreach corner,SS TT FF,$(TILE_BUILD)/views/lsq_tile_$(corner)_early.lib)) \
+	  --outputs $(EARLY_FILES) --vars $(filter-out NUM_CORES,$(KIT_VARS)) --fail-on "[ERROR" \
+	  -- bash -c 'for corner in slow typical fast; do \
+	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/early_model.tcl || exit 1; done'
+	@cat $(BUILD)/reports/views_SS_early.txt $(BUILD)/reports/views_TT_early.txt $(BUILD)/reports/views_FF_early.txt
+
 abstract: final
-	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory views early-views
 
 # Both modes' constraints as plain SDC for the hand-off
 HANDOFF_SDC  := $(foreach mode,func shift,$(BUILD)/views/$(LEVEL)_$(mode).sdc)

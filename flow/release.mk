@@ -165,9 +165,12 @@ signed_off = $(RELEASE_PY) -c 'import hashlib, json, sys; \
   sys.exit(f"views: {sys.argv[1]} was not run on this {stale[0]}" if stale else 0)' \
   $(SIGNOFF_OUT)/$(1)/report.json build/$(1)/6_final.odb build/$(1)/6_final.gds
 
+# The top's early models take the tile's for their min paths
 views:
 	$(MAKE) LEVEL=lsq_tile gds NUM_CORES=$(SIGNOFF_THREADS)
-	$(MAKE) LEVEL=lsq_top gds abstract handoff-sdc NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) LEVEL=lsq_top gds NUM_CORES=$(SIGNOFF_THREADS)
+	$(MAKE) LEVEL=lsq_tile early-views
+	$(MAKE) LEVEL=lsq_top abstract handoff-sdc NUM_CORES=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory views-files
 
 views-files:
@@ -176,7 +179,7 @@ views-files:
 	cp build/lsq_top/6_final.gds $(VIEWS)/lsq_top.gds
 	cp build/lsq_top/views/lsq_top.lef $(VIEWS)/lsq_top.lef
 	for corner in SS TT FF; do \
-	  cp build/lsq_top/views/lsq_top_$$corner.lib $(VIEWS)/ || exit 1; \
+	  cp build/lsq_top/views/lsq_top_$$corner.lib build/lsq_top/views/lsq_top_$${corner}_early.lib $(VIEWS)/ || exit 1; \
 	done
 	for mode in func shift; do \
 	  cp build/lsq_top/views/lsq_top_$$mode.sdc $(VIEWS)/ || exit 1; \
@@ -189,9 +192,14 @@ views-files:
 	done
 	ls -l $(VIEWS)
 
-# Each view read back once by the tool that will use it
+# Each view read back once by the tool that will use it. VIEWS_LEVEL=lsq_tile
+# checks the tile's models alone, in a VIEWS folder that holds them with the
+# tile's netlist, parasitics and plain functional SDC.
+VIEWS_LEVEL  ?= lsq_top
+
 views-check:
-	$${PYTHON_EXE:-python3} scripts/views_readback.py --views $(VIEWS) --work $(VIEWS_CHECK) --threads $(FLAT_THREADS)
+	$${PYTHON_EXE:-python3} scripts/views_readback.py --level $(VIEWS_LEVEL) --views $(VIEWS) --work $(VIEWS_CHECK) \
+	  --threads $(FLAT_THREADS)
 
 # A first rule here must not become the Makefile's default
 ifeq ($(RELEASE_DEFAULT_GOAL),)

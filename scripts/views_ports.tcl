@@ -40,16 +40,19 @@ if {[catch {
     set views       [setting VIEWS_DIR]
     set constraints [require_file [setting VIEWS_PORT_SDC]]
     set table       [setting VIEWS_TABLE]
+    set level       [setting VIEWS_LEVEL]
 
     # ---- Block model -------------------------------------------------------
+    # The early view times the min paths and the late one the max paths
     if {$side eq "model"} {
-        read_liberty [require_file $views/lsq_top_$corner.lib]
-        set cell [get_lib_cells -quiet */lsq_top]
-        if {[llength $cell] != 1} {
-            error "lsq_top_$corner.lib holds no cell lsq_top"
+        read_liberty -max [require_file $views/${level}_$corner.lib]
+        read_liberty -min [require_file $views/${level}_${corner}_early.lib]
+        set cell [get_lib_cells -quiet */$level]
+        if {[llength $cell] != 2} {
+            error "${level}_$corner.lib and ${level}_${corner}_early.lib hold [llength $cell] cells $level, not 2"
         }
         read_verilog [require_file [setting VIEWS_WRAPPER]]
-        if {![link_design lsq_top_model]} {
+        if {![link_design ${level}_model]} {
             error "the model wrapper does not link"
         }
 
@@ -63,11 +66,14 @@ if {[catch {
             }
         }
         read_verilog [require_file $views/lsq_tile.v]
-        read_verilog [require_file $views/lsq_top.v]
-        if {![link_design lsq_top]} {
-            error "lsq_top does not link"
+        if {$level ne "lsq_tile"} {
+            read_verilog [require_file $views/$level.v]
         }
-        for {set bank 0} {$bank < 8} {incr bank} {
+        if {![link_design $level]} {
+            error "$level does not link"
+        }
+        set tiles [expr {$level eq "lsq_tile" ? 0 : 8}]
+        for {set bank 0} {$bank < $tiles} {incr bank} {
             if {[llength [get_cells -quiet u_tile$bank/*]] == 0} {
                 error "u_tile$bank is not linked to the tile netlist"
             }
@@ -83,8 +89,8 @@ if {[catch {
         }
         puts [format "flat_cells %d" [llength [get_cells -hierarchical *]]]
 
-        read_spef [require_file $views/lsq_top.spef]
-        for {set bank 0} {$bank < 8} {incr bank} {
+        read_spef [require_file $views/$level.spef]
+        for {set bank 0} {$bank < $tiles} {incr bank} {
             read_spef -path u_tile$bank [require_file $views/lsq_tile.spef]
         }
 
@@ -126,7 +132,7 @@ if {[catch {
     # The tile's model takes an ideal edge at each pin, so the block's model
     # does too. The flat netlists are timed again with the slew at every load
     # of a tile input set to zero, which shows what that leaves out.
-    if {$side eq "flat"} {
+    if {$side eq "flat" && $tiles} {
         set loads {}
         for {set bank 0} {$bank < 8} {incr bank} {
             foreach pin [get_pins -filter "direction == input" u_tile$bank/*] {

@@ -9,19 +9,21 @@ import re
 import subprocess
 import sys
 
-FILES = ["lsq_top.gds", "lsq_top.lef", "lsq_top_SS.lib", "lsq_top_TT.lib", "lsq_top_FF.lib",
-         "lsq_top.v", "lsq_tile.v", "lsq_top.spef", "lsq_tile.spef",
-         "lsq_top_func.sdc", "lsq_top_shift.sdc"]
-CHECKS = ["files", "lef", "pins", "gds", "sdc", "liberty"]
+CORNERS = ["SS", "TT", "FF"]
+MODELS = [f"{corner}{suffix}" for corner in CORNERS for suffix in ("", "_early")]
+FILES = {"lsq_top": ["lsq_top.gds", "lsq_top.lef", *[f"lsq_top_{model}.lib" for model in MODELS],
+                     "lsq_top.v", "lsq_tile.v", "lsq_top.spef", "lsq_tile.spef",
+                     "lsq_top_func.sdc", "lsq_top_shift.sdc"],
+         "lsq_tile": [*[f"lsq_tile_{model}.lib" for model in MODELS],
+                      "lsq_tile.v", "lsq_tile.spef", "lsq_tile_func.sdc"]}
+CHECKS = {"lsq_top": ["files", "lef", "pins", "gds", "sdc", "liberty"],
+          "lsq_tile": ["files", "liberty"]}
 TILES = 8
-GROUPS = ["agu_", "dc_", "fwd_", "viol_", "disp_", "rob_", "ring_", "scan_"]
+GROUPS = {"lsq_top": ["agu_", "dc_", "fwd_", "viol_", "disp_", "rob_", "ring_", "scan_"],
+          "lsq_tile": ["load_", "store_", "alloc_", "flush_", "drain_", "fwd_", "viol_", "scan_"]}
 
-# Beyond the edge rates at the tile pins and the earliest clock-to-output,
-# which are measured for each port, the model differs from flat timing in
-# the load at a tile pin, which it takes as one lumped capacitance and not as
-# the wire's resistance and capacitance, and in its scalar setup and hold
-# values. That rest is allowed 5 ps.
-RESIDUAL_PS = 5.0
+# A model may read a port's slack at most this much above flat timing
+OPTIMISM_PS = 2.0
 
 
 # An SDC line whose object is not in the design
@@ -164,16 +166,16 @@ def check_pins(args, facts):
         if signal != bits:
             problems.append(f"abstract and netlist differ in {len(signal ^ bits)} signal pins, "
                             f"such as {' '.join(sorted(signal ^ bits)[:5])}")
-    for corner in ("SS", "TT", "FF"):
-        pins = set(liberty_pins(os.path.join(args.views, f"lsq_top_{corner}.lib"), "lsq_top"))
+    for model in MODELS:
+        pins = set(liberty_pins(os.path.join(args.views, f"lsq_top_{model}.lib"), "lsq_top"))
         signal = pins - {"VDD", "VSS"}
         if signal != bits:
-            problems.append(f"lsq_top_{corner}.lib and netlist differ in {len(signal ^ bits)} pins, "
+            problems.append(f"lsq_top_{model}.lib and netlist differ in {len(signal ^ bits)} pins, "
                             f"such as {' '.join(sorted(signal ^ bits)[:5])}")
     tile_bits = port_bits(netlist_ports(os.path.join(args.views, "lsq_tile.v"), "lsq_tile"))
     if problems:
         raise Failure("; ".join(problems))
-    return (f"{len(bits)} signal ports in the netlist, abstract and the three models; "
+    return (f"{len(bits)} signal ports in the netlist, abstract and the six models; "
             f"lsq_tile netlist {len(tile_bits)} ports")
 
 
@@ -328,14 +330,14 @@ def check_sdc(args, facts, report):
 # Timing models against flat timing
 # ===========================================================================
 def write_wrapper(args, path):
-    ports = netlist_ports(os.path.join(args.views, "lsq_top.v"), "lsq_top")
+    ports = netlist_ports(os.path.join(args.views, f"{args.level}.v"), args.level)
     names = [name for direction, width, name in ports]
     with open(path, "w") as handle:
-        handle.write(f"module lsq_top_model ({', '.join(names)});\n")
+        handle.write(f"module {args.level}_model ({', '.join(names)});\n")
         for direction, width, name in ports:
             handle.write(f" {direction} {width + ' ' if width else ''}{name};\n")
         connections = ",\n    ".join(f".{name}({name})" for name in names)
-        handle.write(f"\n lsq_top u_model ({connections});\nendmodule\n")
+        handle.write(f"\n {args.level} u_model ({connections});\nendmodule\n")
 
 
 # The ports keep the hand-off SDC's clocks, mode, loads and clock domains.
@@ -348,7 +350,7 @@ LEFT_OUT = ("current_design", "set_clock_uncertainty", "set_timing_derate", "set
 
 
 def write_port_constraints(args, path):
-    source = os.path.join(args.views, "lsq_top_func.sdc")
+    source = os.path.join(args.views, f"{args.level}_func.sdc")
     with open(source) as handle:
         text = handle.read().replace("\\\n", " ")
     kept = []
@@ -387,9 +389,7 @@ def write_port_constraints(args, path):
             for order, clock in enumerate(sorted(port_clocks)):
                 add = " -add_delay" if order else ""
                 handle.write(f"{command} 0 -clock {clock}{add} [get_ports {{{port}}}]\n")
-    periods = {port: max(clocks[clock] for clock in port_clocks)
-               for (command, port), port_clocks in domains.items()}
-    return periods, sources
+    return sources
 
 
 def read_slacks(path):
@@ -412,7 +412,7 @@ def run_ports(args, side, corner, port_sdc, wrapper):
     tables = {kind: os.path.join(args.work, f"ports_{side}{suffix}_{corner}.txt")
               for kind, suffix in (("plain", ""), ("ideal", "_ideal"))}
     log_path = os.path.join(args.work, f"ports_{side}_{corner}.log")
-    env = dict(os.environ, VIEWS_SIDE=side, VIEWS_CORNER=corner, VIEWS_DIR=args.views,
+    env = dict(os.environ, VIEWS_SIDE=side, VIEWS_CORNER=corner, VIEWS_DIR=args.views, VIEWS_LEVEL=args.level,
                VIEWS_PORT_SDC=port_sdc, VIEWS_WRAPPER=wrapper, VIEWS_TABLE=tables["plain"],
                VIEWS_IDEAL_TABLE=tables["ideal"], PLATFORM_DIR=args.platform)
     for table in tables.values():
@@ -427,22 +427,23 @@ def run_ports(args, side, corner, port_sdc, wrapper):
         raise Failure(f"{side} at {corner}: {unmatched[0]}")
     notes = dict(re.findall(r"^(flat_cells|unannotated_drivers|tile_pin_loads) (.*)$", text, re.M))
     result = {"plain": read_slacks(tables["plain"]), "notes": notes}
-    if side == "flat":
+    if side == "flat" and args.level != "lsq_tile":
         result["ideal"] = read_slacks(tables["ideal"])
     return result
 
 
-def group_of(port):
-    for prefix in GROUPS:
+def group_of(level, port):
+    for prefix in GROUPS[level]:
         if port.startswith(prefix):
             return prefix
     return "other"
 
 
-def compare_corner(model, flat, ideal, periods, sources, corner, report):
+def compare_corner(model, flat, ideal, sources, level, corner, report):
     rows = {}
     problems = []
     compared = 0
+    worst = {}
     for port, (direction, *model_slacks) in sorted(model.items()):
         if port in sources:
             continue
@@ -452,61 +453,49 @@ def compare_corner(model, flat, ideal, periods, sources, corner, report):
         for kind, index in (("setup", 0), ("hold", 1)):
             model_slack = model_slacks[index]
             flat_slack = flat[port][1 + index]
-            ideal_slack = ideal[port][1 + index]
             if model_slack is None and flat_slack is None:
                 continue
-            if model_slack is None or flat_slack is None or ideal_slack is None:
+            if model_slack is None or flat_slack is None:
                 problems.append(f"{port} {kind}: a path on one side only "
                                 f"(model {model_slack}, flat {flat_slack})")
                 continue
             compared += 1
-
-            # What the model leaves out: the edge rate at the tile pins, and
-            # at an output the earliest clock-to-output, since an arc holds
-            # one delay and the model writes the latest
-            edge = ideal_slack - flat_slack
-            spread = 0.0
-            if direction == "output" and kind == "hold":
-                if flat[port][1] is None or port not in periods:
-                    problems.append(f"{port} hold: no setup path to give its latest clock-to-output")
-                    continue
-                spread = (periods[port] - flat[port][1]) - flat_slack
-            difference = model_slack - flat_slack
-            tolerance = abs(edge) + spread + RESIDUAL_PS
-            if abs(difference) > tolerance:
+            optimism = model_slack - flat_slack
+            if optimism > OPTIMISM_PS:
                 problems.append(f"{port} {kind}: model {model_slack:.1f}, flat {flat_slack:.1f} ps, "
-                                f"{difference:+.1f} ps beyond {tolerance:.1f} ps")
-            key = (group_of(port), direction, kind)
-            row = rows.setdefault(key, {"ports": 0})
+                                f"{optimism:+.1f} ps optimistic")
+            row = rows.setdefault((group_of(level, port), direction, kind), {"ports": 0})
             row["ports"] += 1
-            for field, value in (("difference", difference), ("edge", edge), ("spread", spread),
-                                 ("residual", difference - edge - spread)):
-                if field not in row or abs(value) > abs(row[field][0]):
-                    row[field] = (value, port)
-            if "optimism" not in row or difference - edge - spread > row["optimism"][0]:
-                row["optimism"] = (difference - edge - spread, port)
+            if "optimism" not in row or optimism > row["optimism"][0]:
+                row["optimism"] = (optimism, port)
+            if "pessimism" not in row or optimism < row["pessimism"][0]:
+                row["pessimism"] = (optimism, port)
+            if kind not in worst or optimism > worst[kind][0]:
+                worst[kind] = (optimism, port)
 
-    report.append(f"\nModel lsq_top_{corner}.lib against flat timing at {corner}, func mode. Each figure is "
-                  f"the model's slack less flat slack (positive: the model is optimistic), with the port "
-                  f"where it is largest, in ps.\n")
-    header = f"{'Group':<6} {'Dir':<6} {'Check':<5} {'Ports':>5}"
-    for title in ("Model less flat", "Tile pin edges", "Earliest output", "Unexplained"):
+            # Diagnosis only: what ideal edges at the tile pins would change
+            if ideal is not None:
+                ideal_slack = ideal[port][1 + index]
+                edge = 0.0 if ideal_slack is None else ideal_slack - flat_slack
+                if "edge" not in row or abs(edge) > abs(row["edge"][0]):
+                    row["edge"] = (edge, port)
+
+    report.append(f"\nModels {level}_{corner}_early.lib (min) and {level}_{corner}.lib (max) against flat "
+                  f"timing at {corner}, func mode. Each figure is the model's slack less flat slack "
+                  f"(positive: the model is optimistic), with the port where it is largest, in ps. "
+                  f"A port fails above {OPTIMISM_PS:+.1f} ps.\n")
+    titles = ["Most optimistic", "Most pessimistic"] + (["Tile pin edges, flat"] if ideal is not None else [])
+    header = f"{'Group':<7} {'Dir':<6} {'Check':<5} {'Ports':>5}"
+    for title in titles:
         header += f"  {title:<27}"
     report.append(header)
-    worst = {}
     for key in sorted(rows):
         row = rows[key]
-        line = f"{key[0]:<6} {key[1]:<6} {key[2]:<5} {row['ports']:>5}"
-        for field in ("difference", "edge", "spread", "residual"):
+        line = f"{key[0]:<7} {key[1]:<6} {key[2]:<5} {row['ports']:>5}"
+        for field in ("optimism", "pessimism", "edge")[:len(titles)]:
             value, port = row[field]
             line += f"  {value:+7.1f} {port:<19.19}"
         report.append(line)
-        value, port = row["difference"]
-        if "difference" not in worst or abs(value) > abs(worst["difference"][0]):
-            worst["difference"] = (value, port, key[2])
-        value, port = row["optimism"]
-        if "optimism" not in worst or value > worst["optimism"][0]:
-            worst["optimism"] = (value, port, key[2])
     return compared, worst, problems
 
 
@@ -514,7 +503,7 @@ def check_liberty(args, facts, report):
     wrapper = os.path.join(args.work, "model_wrapper.v")
     write_wrapper(args, wrapper)
     port_sdc = os.path.join(args.work, "ports_func.sdc")
-    periods, sources = write_port_constraints(args, port_sdc)
+    sources = write_port_constraints(args, port_sdc)
 
     lines = []
     problems = []
@@ -524,18 +513,22 @@ def check_liberty(args, facts, report):
         model = run_ports(args, "model", corner, port_sdc, wrapper)
         flat = run_ports(args, "flat", corner, port_sdc, wrapper)
         report.append(f"\nflat {corner}: {flat['notes'].get('flat_cells', '?')} cells, unannotated drivers "
-                      f"{flat['notes'].get('unannotated_drivers', '?')}, "
-                      f"{flat['notes'].get('tile_pin_loads', '?')} tile pin loads with ideal edges")
-        compared, worst, corner_problems = compare_corner(model["plain"], flat["plain"], flat["ideal"],
-                                                          periods, sources, corner, report)
+                      f"{flat['notes'].get('unannotated_drivers', '?')}"
+                      + (f", {flat['notes'].get('tile_pin_loads', '?')} tile pin loads with ideal edges"
+                         if "ideal" in flat else ""))
+        compared, worst, corner_problems = compare_corner(model["plain"], flat["plain"], flat.get("ideal"),
+                                                          sources, args.level, corner, report)
         problems.extend(f"{corner} {problem}" for problem in corner_problems)
-        if worst:
-            lines.append(f"{corner} {compared} checks, model less flat at most {worst['difference'][0]:+.1f} ps "
-                         f"({worst['difference'][2]} at {worst['difference'][1]}), optimism left unexplained "
-                         f"at most {worst['optimism'][0]:+.1f} ps ({worst['optimism'][2]} at {worst['optimism'][1]})")
+        if not compared:
+            problems.append(f"{corner}: no port compared")
+            continue
+        lines.append(f"{corner} {compared} checks, model less flat at most "
+                     + ", ".join(f"{worst[kind][0]:+.1f} ps on {kind} ({worst[kind][1]})"
+                                 for kind in ("setup", "hold") if kind in worst))
     if problems:
         report.append("\nMisses:\n" + "\n".join(problems))
-        raise Failure(f"{len(problems)} port checks beyond tolerance or one-sided, such as {problems[0]}")
+        raise Failure(f"{len(problems)} port checks optimistic by more than {OPTIMISM_PS:.1f} ps or one-sided, "
+                      f"such as {problems[0]}; " + "; ".join(lines))
     return "; ".join(lines)
 
 
@@ -543,23 +536,25 @@ def check_liberty(args, facts, report):
 # Main
 # ===========================================================================
 def check_files(args, facts):
-    missing = [name for name in FILES if not os.path.isfile(os.path.join(args.views, name))]
-    empty = [name for name in FILES if name not in missing and os.path.getsize(os.path.join(args.views, name)) == 0]
+    files = FILES[args.level]
+    missing = [name for name in files if not os.path.isfile(os.path.join(args.views, name))]
+    empty = [name for name in files if name not in missing and os.path.getsize(os.path.join(args.views, name)) == 0]
     if missing or empty:
         raise Failure(" ".join([f"no file {os.path.join(args.views, name)}" for name in missing]
                                + [f"empty file {os.path.join(args.views, name)}" for name in empty]))
-    return f"{len(FILES)} files in {args.views}"
+    return f"{len(files)} files in {args.views}"
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default="lsq_top", choices=sorted(CHECKS))
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--top-db", default="build/lsq_top/6_final.odb")
     parser.add_argument("--tile-gds", default="build/lsq_tile/6_final.gds")
     parser.add_argument("--tile-views", default="build/lsq_tile/views")
     parser.add_argument("--signoff-run", default="build/signoff/lsq_top")
     parser.add_argument("--work", default="build/checks/views")
-    parser.add_argument("--checks", default=",".join(CHECKS))
+    parser.add_argument("--checks", default="")
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
 
@@ -570,8 +565,8 @@ def main():
     args.sta = os.environ.get("STA", "sta")
     os.makedirs(args.work, exist_ok=True)
 
-    chosen = args.checks.split(",")
-    unknown = [name for name in chosen if name not in CHECKS]
+    chosen = args.checks.split(",") if args.checks else CHECKS[args.level]
+    unknown = [name for name in chosen if name not in CHECKS[args.level]]
     if unknown:
         sys.exit(f"views_readback: FAIL unknown check {' '.join(unknown)}")
 
@@ -582,7 +577,7 @@ def main():
     functions = {"files": check_files, "lef": check_lef, "pins": check_pins, "gds": check_gds,
                  "sdc": lambda args, facts: check_sdc(args, facts, report),
                  "liberty": lambda args, facts: check_liberty(args, facts, report)}
-    for name in CHECKS:
+    for name in CHECKS[args.level]:
         if name not in chosen:
             continue
         try:

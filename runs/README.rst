@@ -76,6 +76,7 @@ top-ir-spine-edges           signoff      -9.1       --         +6.3 FF   0     
 top-ir-spine-edges (3rd)     signoff      +6.2       0          +6.3 FF   0         0      both PASS; flat hold -8.5 ps SS, not kept
 tile-ir-north-pair           signoff      +1.8       0          +5.4      0         1      tile PASS 0.500%; top 1 short, IR 1.082%
 top-ir-closure               signoff      +3.7       0          +6.4 FF   0         0      both PASS, flat met; IR sum 1.390%
+views-hold-model             views        --         --         --        --        --     tile early models, hold +21.5 to -0.1 ps
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -9,7 +9,8 @@ failing case. The findings are labelled by the kind of failure looked for:
 ordinary operation (O), limits, errors and mode changes (L) and budgets (B).
 Where two findings describe one fault, both rows stand and share one fix. A
 second review of the fixed plan found three further cases (R1 to R3), and the
-first full layout pass four faults of the physical plan (P1 to P4).
+first full layout pass four faults of the physical plan (P1 to P4). P6 is a
+fault of the hand-off timing model, found after the first release.
 
 Each finding is listed below with its failing case, its severity, the fix now
 in the design and the test or run that covers it. Sections named in the table
@@ -169,4 +170,13 @@ not yet been made.
 |         |          | detours (-70.4 ps top, -93.4 ps flat, runs   | placer diverge (run top-spine-         | ps)                  |         |
 |         |          | top-signoff and flat-timing).                | rebuild). The routed ECO's threshold   |                      |         |
 |         |          |                                              | swaps close what extraction adds.      |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| P6      | high     | The block's timing model holds the latest    | An early model beside each late one,   | make views-check,    | open    |
+|         |          | clock-to-output of each arc, so hold at its  | with the earliest clock-to-output      | run views-hold-model |         |
+|         |          | outputs read up to 36.0 ps (SS) and 18.6 ps  | arcs, read with read_liberty -min. The | (tile; top not yet   |         |
+|         |          | (FF) optimistic against flat timing, and its | read-back fails on any port more than  | run)                 |         |
+|         |          | clock insertion arcs disagree with the       | 2 ps optimistic. The insertion arcs'   |                      |         |
+|         |          | integration notes' pin latencies (run        | definition is set against the notes'   |                      |         |
+|         |          | views-clean).                                | one in section 8 of the Okavango-LSQ   |                      |         |
+|         |          |                                              | integration notes.                     |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+

@@ -110,12 +110,17 @@ Known weaknesses, not yet mended:
   pin, so paths out of the tiles read 5 to 10 ps worse flat than on the
   views. The top's ECO keeps a 14 ps margin on them instead of a view
   that agrees (run top-eco-flat-margin).
-- The block's timing model holds the latest clock-to-output of each arc,
-  so hold at its outputs reads up to 36.0 ps (SS) and 18.6 ps (FF) more
-  optimistic than flat timing, at `dc_store_valid` (run views-clean;
-  34.6 and 18.1 ps on the build of run top-ir-closure). Its
-  `clk` insertion arcs do not agree with the pin latencies of the
-  integration notes, and the cause has not been traced.
+- The hand-off now has an early timing model beside each late one, for
+  hold on the earliest clock-to-output, and `make views-check` fails on a
+  model more than 2 ps optimistic at any port. Both were run on the tile
+  alone (run views-hold-model). The top's early models have not been
+  written, so hold at the block's outputs rests on the late model, up to
+  36.0 ps (SS) and 18.6 ps (FF) optimistic at `dc_store_valid` (run
+  views-clean; 34.6 and 18.1 ps on the build of run top-ir-closure). The
+  top's late model also reads setup through the tile pins up to 18.3 ps
+  optimistic at `scan_in`, where the check will fail. The models' clock
+  insertion arcs are defined otherwise than the pin latencies of the
+  *Okavango-LSQ integration notes*, as their section 8 states.
 - The handed-off SDC of release 1.0 reads func setup at SS 1.46 ps under
   sign-off's figure on the same files (+0.39 against +1.85 ps, run
   views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
@@ -174,9 +179,10 @@ Other targets:
 | `make lsq_tile-place`, `make lsq_top-place` | One level through placement (stages synth, floorplan, pdn, scan, place), restarting at the first stage whose inputs changed |
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
+| `make LEVEL=lsq_tile early-views` | Early SS/TT/FF Liberty of a level beside its views, with the earliest clock-to-output arcs, for hold at the level above (also run by `abstract`) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
-| `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the Liberty models against flat timing of the netlists and SPEF at SS and FF |
+| `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, late and early SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
+| `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the late and early Liberty models against flat timing of the netlists and SPEF at SS and FF, failing where a model is more than 2 ps optimistic; `VIEWS_LEVEL=lsq_tile` checks the tile's models |
 | `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |
 | `make picture-route` | Pictures of both routed levels from their GDS (`runs/lsq_tile_route.png`, `runs/lsq_top_route.png`) |
 | `make checks` | Scan shift simulation, four-state reset check and SLVT share on both placed levels |

@@ -324,7 +324,10 @@ foreach clock [all_clocks] {
                 error "$name reaches no clock pin of a register"
             }
             set measured [expr {$measured / $scale}]
-            if {abs($arc - $measured) > 0.1} {
+
+            # With the tiles' early views the min paths see their lower clock
+            # pin loads, which the late view's writer did not read
+            if {abs($arc - $measured) > 0.1 && ($side eq "max" || ![info exists ::env(TILE_LEF)])} {
                 error "$port $kind $table reads $arc $unit, the clock pins $measured $unit"
             }
             lappend rows [list $name $kind $edge $arc $measured]

@@ -138,7 +138,12 @@ Not checked
   them +18.3 ps (SS) optimistic on ``scan_in`` setup and +7.0 ps on
   ``scan_out`` setup, and with the allowance gone the top's check will fail
   there.
-- The tile has no combinational arc, so that part of the script did not run.
+- The top's flow reads the tile's late views alone, so its own hold
+  repair and timing of the paths out of the tiles take the tiles' latest
+  clock-to-output, up to 21.5 ps (SS) later than flat timing on this tile.
+  Flat timing of the whole block covers those paths.
+- The tile has no combinational arc, so that part of the script ran only
+  on a pair without a path, where it returns none and the script stops.
 - The check drives no input and no clock pin, so the early input
   capacitance was not compared with flat timing, and the early models keep
   the late ones' output slew tables.

@@ -17,7 +17,7 @@ if {[info exists ::env(TILE_LEF)]} {
 }
 open_design $build/6_final.odb
 
-# ---- Session of the late view ------------------------------------------------
+# ---- Session of the late view ---------------------------------------------
 # As abstract.tcl: no port driver, the SDC's clock port driver skipped
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built 1
@@ -46,7 +46,7 @@ set_load 0 [all_outputs]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
-# ---- Late view ---------------------------------------------------------------
+# ---- Late view ------------------------------------------------------------
 set handle [open $late]
 set lines [split [read $handle] \n]
 close $handle
@@ -63,7 +63,7 @@ foreach clock [all_clocks] {
     }
 }
 
-# ---- Path arrivals ----------------------------------------------------------
+# ---- Path arrivals --------------------------------------------------------
 # {clock edge rf side} seconds: earliest (min) or latest (max) arrival at a
 # pin of a path that a register launched, less its clock edge's time
 proc register_arrivals {pin} {
@@ -144,7 +144,7 @@ proc numbers {text} {
     regexp -all -inline {[-0-9.]+(?:e[-+]?[0-9]+)?} $text
 }
 
-# ---- Early view ---------------------------------------------------------------
+# ---- Early view -----------------------------------------------------------
 # Each output table of a clock-to-output or combinational arc is moved down
 # by the latest less the earliest delay of its pin, clock edge and
 # transition. The table at the pin's own load must read the latest delay, so
@@ -250,7 +250,7 @@ set handle [open $early w]
 puts -nonewline $handle [join $edited \n]
 close $handle
 
-# ---- Clock insertion ------------------------------------------------------------
+# ---- Clock insertion ------------------------------------------------------
 # The view's clock tree arcs are the earliest and latest arrival from an
 # ideal edge at the clock pin without derates, at every clock pin with a
 # timing check: registers, and the clock pins of blocks at a level with
@@ -365,7 +365,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports [lmap clock [all_
     get_full_name [lindex [get_property $clock sources] 0]}]]
 insertion_step "BUFx2 driver, derated"
 
-# ---- Report ---------------------------------------------------------------------
+# ---- Report ---------------------------------------------------------------
 set report [open $build/reports/views_${kit_corner}_early.txt w]
 puts $report [format "%-30s %s from %s" view [file tail $early] [file tail $late]]
 puts $report [format "%-30s %d tables, at most %.2f %s off the latest delay at the pin load (%s)" \

@@ -10,7 +10,9 @@ ordinary operation (O), limits, errors and mode changes (L) and budgets (B).
 Where two findings describe one fault, both rows stand and share one fix. A
 second review of the fixed plan found three further cases (R1 to R3), and the
 first full layout pass four faults of the physical plan (P1 to P4). P6 is a
-fault of the hand-off timing model, found after the first release.
+fault of the hand-off timing model, found after the first release. A
+review of the changed top clock plan (section 10.6) by a reviewer with no
+part in it found ten cases (C1 to C10).
 
 Each finding is listed below with its failing case, its severity, the fix now
 in the design and the test or run that covers it. Sections named in the table
@@ -179,4 +181,56 @@ not yet been made.
 |         |          | integration notes' pin latencies (run        | definition is set against the notes'   |                      |         |
 |         |          | views-clean).                                | one in section 8 of the Okavango-LSQ   |                      |         |
 |         |          |                                              | integration notes.                     |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C1      | high     | Sign-off's clocks check wants registers on   | The offset is the design's, derived in | top sign-off         | planned |
+|         |          | port paths near the mean, and the input port | section 10.6. Should the check refuse  |                      |         |
+|         |          | registers sit 49.3 ps (FF) and 101.4 ps (SS) | it, the registers are listed as        |                      |         |
+|         |          | ahead of it.                                 | clocked apart for pin timing, with     |                      |         |
+|         |          |                                              | that reason.                           |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C2      | high     | Hold is closed at FF, but the branch moves   | Hold is repaired at SS and FF alike in | run top-port-clock   | done    |
+|         |          | twice as far at SS as at FF while delays     | every stage (section 10.6). The tree   |                      |         |
+|         |          | grow 1.6 times, so a path into the main tree | stage ends at +20.1 ps (SS) and +9.1   |                      |         |
+|         |          | padded to 0 at FF would miss by about 14 ps  | ps (FF).                               |                      |         |
+|         |          | at SS.                                       |                                        |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C3      | medium   | The branch moves the mean: with 28% of the   | The tiles' lead is restored after the  | run top-port-clock   | done    |
+|         |          | spine's registers 69 ps ahead, the tiles     | branch by delays above its root (12.3  |                      |         |
+|         |          | fall behind the spine's own mean, and the    | ps at SS). The ECO measures the flat   |                      |         |
+|         |          | flat mean then lies behind the views'        | mean's distance with its sign and adds |                      |         |
+|         |          | reference, where a fixed margin takes it as  | it only where it is ahead (section     |                      |         |
+|         |          | ahead.                                       | 10.6).                                 |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C4      | medium   | The hold delay could move onto the broadcast | Measured by class, not estimated:      | run top-port-clock,  | done    |
+|         |          | rather than go: on the 10.3 arrivals a       | after the tree stage's repair the top  | make census          |         |
+|         |          | search bit needed 45.9 ps of padding before  | holds 991 hold buffers against 3,889,  |                      |         |
+|         |          | and 51.6 ps after.                           | and the broadcast into the nearest     |                      |         |
+|         |          |                                              | tiles takes part of them.              |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C5      | medium   | Both setup windows left out the 2 x 0.05 x r | The term is in both rows, and a        | run top-port-clock   | done    |
+|         |          | term (60.5 ps at SS), so a 640 ps input with | register moves only where its setup at | (setup +0.1 ps at    |         |
+|         |          | 400 ps of logic at c = -100 ps misses by     | SS has room for twice its advance at   | the tree stage)      |         |
+|         |          | 64.5 ps.                                     | FF and 20 ps more (section 10.6).      |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C6      | medium   | Output hold needs c >= about -10 ps for d of | Stated as such. An output register     | top sign-off         | planned |
+|         |          | 20 ps, and output registers are allowed 30   | early by more is padded by hold repair |                      |         |
+|         |          | ps either side of the mean.                  | (section 10.6).                        |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C7      | low      | The -50 ps target holds only for a bounded   | The lead is stated with this build's   | run top-port-clock   | done    |
+|         |          | tile lead, and the lead is bounded only from | value (12.3 ps at SS). The ECO's       |                      |         |
+|         |          | below.                                       | margin follows the measured lead.      |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C8      | low      | A 10 ps lead over tile registers at 559.4 to | Both insertions are given from the     | run top-port-clock   | done    |
+|         |          | 612.5 ps does not give a 605 ps spine mean,  | tree stage of the build, with the tile |                      |         |
+|         |          | and the FF insertion was not derived.        | pins' arrivals (section 10.6).         |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C9      | low      | scan_en is held by case analysis in both     | Wording corrected: the flow frees      | make census          | done    |
+|         |          | constraint files, so its tree is never       | scan_en during repair only. Scan hops  |                      |         |
+|         |          | timed, and hops from the branch into the     | are padded by hold repair (258 before, |                      |         |
+|         |          | main tree need padding in shift.             | counted by class after each stage).    |                      |         |
++---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
+| C10     | low      | A register that takes an input and drives an | Left to hold repair. Excluding such    | top sign-off         | open    |
+|         |          | output port is put on the branch, though     | registers from the branch has not been |                      |         |
+|         |          | output hold wants it no earlier than about   | tried.                                 |                      |         |
+|         |          | -10 ps.                                      |                                        |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+

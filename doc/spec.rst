@@ -537,6 +537,93 @@ The clock-to-output arcs are written for an ideal edge at ``clk``, so the
 views do not follow the slew that the top's tree delivers to a tile. Timing
 across the boundary is therefore also checked flat (section 10.3).
 
+10.6 Top clock tree
+-------------------
+
+The top's ``clk`` tree enters at the south edge and runs up the spine to
+its root buffer at the middle of the die. From the root, one tree reaches
+the eight tile clock pins, each through a driver beside the pin, and a
+second tree, behind a chain of delay buffers, reaches the spine's
+registers. A third branch, tapped from that delay chain, clocks the
+spine's input port registers.
+
+The insertion follows from the tiles. A tile's own tree puts its registers
+254.4 to 307.5 ps behind its clock pin at SS and 153.6 to 190.3 ps at FF
+(the view's clock tree paths), and the tile pins are reached 303 to 307 ps
+(SS) and 190 to 199 ps (FF) after the block's clock pin. The tree builder
+balances the spine's registers against the tiles' through the delay
+chain. Buffers at the register tree's root, and above the port branch's
+root once it is built, then keep the tiles' registers 10 ps or more ahead
+of the spine's mean at SS, where the forward results leave the tiles. The
+lead has no upper bound of its own. In the tree stage of run
+top-port-clock it is 12.3 ps at SS, and the spine's mean insertion is
+597.1 ps at SS and 372.8 ps at FF.
+
+The port budgets count from one register near the mean. In a hold check
+that register's clock is taken early (0.95 derate) and the capturing
+register's clock late (1.05 derate), and no common path is credited
+between an input delay's reference and the capture. With an insertion of
+r, a register clocked exactly at the mean therefore sees 2 x 0.05 x r of
+pessimism, 37.5 ps at FF and 60.5 ps at SS, and a setup check sees the
+same. The arrival window of each class follows from its setup budget at SS
+and hold at FF. In the table below, c is the register's offset from the
+mean, d the data delay between port and register, B the budget, T = 1176
+ps, and the uncertainties are 35 ps (setup) and 8 ps (hold). The figures
+use the port buffer's 11.7 ps at FF, a hold time of about 8 ps and a
+clock-to-output of about 35 ps at FF.
+
+==================  ===========================================  ==========================================
+Class               Hold at FF                                   Setup at SS
+==================  ===========================================  ==========================================
+Input port          c <= d - 8 - t_hold - 2 x 0.05 x r - m,      c >= B - T + d + t_setup + 35 +
+registers           about -50 ps with the ECO's input margin m   2 x 0.05 x r, binding for d over about
+                                                                 330 ps at c = -100 ps and B = 640 ps
+Output port         c >= 8 + 2 x 0.05 x r - t_cq - d,            c <= T - B - 35 - 2 x 0.05 x r - t_cq
+registers           about -10 ps for d of 20 ps                  minus d, with B = 470 or 640 ps
+Tile pins           tile registers 10 ps or more ahead of the    the same
+                    mean at SS
+==================  ===========================================  ==========================================
+
+An input register clocked at the mean needed about seven hold buffers on
+every bit (3,718 of the 3,889 hold buffers after the tree stage's repair,
+run top-port-clock). The input port registers are therefore found by
+query, as the registers with under 10 ps of hold from an input port before
+any repair, and moved to their own branch: a leaf buffer for at most 16 of
+them in each 20 um square, a branch buffer for each 110 um square and a
+trunk buffer for each half of the spine. Its root taps the delay chain
+about 110 ps ahead of the register tree's first buffer, and each branch is
+then delayed until its registers sit 50 ps ahead of the mean at FF. The
+branch's long wires move it about twice as far at SS as at FF (101.4 ps
+against 49.3 ps in run top-port-clock). A register stays on the main tree
+when its setup at SS has no room for twice its advance at FF and 20 ps
+more, which keeps the setup window above. Registers on output paths stay
+on the main tree, within 30 ps of the mean. One early by more than the
+output hold window allows, or a port register that also drives an output,
+is padded by hold repair.
+
+The branch launches earlier into the paths that leave the port registers,
+most of them the search broadcast into the tiles. On the nearest tiles
+(``u_tile0`` and ``u_tile7`` in the south, ``u_tile3`` and ``u_tile4`` in
+the north) the broadcast wire is short, and those paths take part of the
+hold buffers that the port paths no longer need. Hold is repaired at SS
+and FF alike, because the branch's offset and the delays scale
+differently between the corners.
+
+Flat timing takes its port reference from the mean over every register of
+the block, the tiles' own included, and the tiles hold about 92% of them,
+so that reference follows the tiles' lead. The ECO measures the distance,
+with its sign, by which that mean lies ahead of the views' reference, from
+the tiles' clock lead and register count, and adds it to its input hold
+margin where it is ahead, with an allowance of 6 ps.
+
+In ``shift`` the same tree runs at 10 ns. Sign-off holds ``scan_en`` by
+case analysis in both modes, so its tree is not timed there. The flow frees
+it during repair, and builds it as a buffered tree ahead of repair (a leaf
+for each 30 um square of SE pins, a branch for each 110 um square and a
+port buffer), kept through the clock tree, routing and the ECO, so that
+hold repair pads only the port's own net. Scan hops between the branch and
+the main tree see the offset between them and are padded by hold repair.
+
 11. Resets
 ==========
 

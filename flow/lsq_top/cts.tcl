@@ -61,22 +61,7 @@ set_propagated_clock [all_clocks]
 # A tile's registers are clocked at its pin's arrival plus the view's clock
 # tree delay, the mean of its min and max clock tree paths. The offset from
 # the spine registers' mean arrival is reported for each tile and corner.
-proc tile_tree_delay {} {
-    set paths {}
-    foreach corner {slow fast} {
-        set key [string toupper $corner]
-        set text [exec cat $::env(TILE_${key}_LIB)]
-        set values {}
-        foreach type {min_clock_tree_path max_clock_tree_path} {
-            if {![regexp "timing_type : $type;.*?values\\(\"(\[0-9.\]+)\"" $text -> value]} {
-                error "no $type in the tile's $corner view"
-            }
-            lappend values $value
-        }
-        dict set paths $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-    }
-    return $paths
-}
+source flow/scripts/tile_clock.tcl
 
 proc tile_offsets {file} {
     set tree [tile_tree_delay]
@@ -160,6 +145,247 @@ while {[mean_tile_offset] > $tile_lead && $register_delays < 6} {
     incr register_delays
 }
 puts [format "register tree: %d delay buffers, tiles' mean offset %+.1f ps at SS" $register_delays [mean_tile_offset]]
+# ---- Port register branch ---------------------------------------------------
+# The budgets count from the reference register's early clock, and a port
+# register captures on its late one, with no common path credited between
+# them. At the tree's insertion (about 375 ps at FF) the 5% derates alone
+# cost 37 ps, so an input register clocked at the mean needed about seven
+# hold buffers on every bit (3,718 of 3,889 after repair, run
+# top-port-clock). Registers with less than 10 ps of hold from an input
+# port before repair, whose setup at SS has room for about twice their
+# advance at FF, therefore move to a branch of their own: a root buffer on
+# the register tree's delay chain 110 ps ahead of its first tree buffer,
+# a branch buffer for each 110 um square and a leaf for at most 16 of them
+# in each 20 um square. Each branch is then delayed until its registers sit
+# 50 ps ahead of the mean at FF, the arrival window derived in the
+# specification (top clock tree).
+set port_target -50.0
+set port_tap_advance 110.0
+
+proc port_inputs {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_en|test_mode|scan_in|ring_)} [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    return $inputs
+}
+
+proc pin_arrival {pin corner} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean_offset {pins corner} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival [get_pins $pin] $corner]}]
+    }
+    return [expr {$sum / [llength $pins] - [mean_clock_arrival clk $corner]}]
+}
+
+# Loads of a net in squares of the pitch, in groups of at most the limit,
+# each behind a buffer at its centre
+proc clock_groups {net_name pitch cell prefix group_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set net [$block findNet $net_name]
+    set step [expr {$pitch * $dbu}]
+    set squares {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            dict lappend squares "[expr {int($x / $step)}] [expr {int($y / $step)}]" [list $iterm $x $y]
+        }
+    }
+    set buffers {}
+    dict for {key members} $squares {
+        set members [lsort -real -index 1 $members]
+        set groups [expr {int(ceil([llength $members] / double($group_limit)))}]
+        set size [expr {int(ceil(double([llength $members]) / $groups))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            set group [lrange $members $first [expr {$first + $size - 1}]]
+            set name ${prefix}_[llength $buffers]
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set x 0.0
+            set y 0.0
+            foreach member $group {
+                lassign $member iterm pin_x pin_y
+                $iterm disconnect
+                $iterm connect $output
+                set x [expr {$x + $pin_x}]
+                set y [expr {$y + $pin_y}]
+            }
+            $buffer setLocation [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            lappend buffers $name
+        }
+    }
+    return $buffers
+}
+
+# Register clock pins below a buffer of the branch
+proc branch_sinks {name} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set nets [list [[[$block findInst $name] findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                lappend sinks [get_full_name [iterm_pin $iterm]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Port registers, with their setup room
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean_fast [mean_clock_arrival clk fast]
+set port_pins {}
+foreach path [find_timing_paths -path_delay min -from [port_inputs] -scenes fast -slack_max 10 \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne ""} {
+        dict set port_pins [get_full_name $clock_pin] [sta::sta_to_db_pin $clock_pin]
+    }
+}
+set data_pins [lmap name [dict keys $port_pins] {get_pins [file dirname $name]/D}]
+set setup {}
+foreach path [find_timing_paths -path_delay max -scenes slow -to $data_pins -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set branch_pins {}
+dict for {name iterm} $port_pins {
+    set offset [expr {[pin_arrival [get_pins $name] fast] - $mean_fast}]
+    set need [expr {2.0 * ($offset - $port_target) + 20.0}]
+    set data [file dirname $name]/D
+    if {[dict exists $setup $data] && [dict get $setup $data] >= $need} {
+        dict set branch_pins $name $iterm
+    }
+}
+
+# Root on the delay chain
+set tree_root [$block findInst clkbuf_0_clk_regs]
+set tap_start [pin_arrival [iterm_pin [$tree_root findITerm A]] fast]
+set tap [[$tree_root findITerm A] getNet]
+set tap_ahead 0.0
+while {$tap_ahead < $port_tap_advance} {
+    set driver ""
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "the register tree's delay chain ends [format %.1f $tap_ahead] ps ahead of its first tree buffer"
+    }
+    set tap [[$driver findITerm A] getNet]
+    set tap_ahead [expr {$tap_start - [pin_arrival [iterm_pin [$driver findITerm A]] fast]}]
+}
+lassign [$tree_root getLocation] x y
+set port_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] port_clock_root]
+set port_net [odb::dbNet_create $block port_clock]
+$port_net setSigType CLOCK
+[$port_root findITerm A] connect $tap
+[$port_root findITerm Y] connect $port_net
+$port_root setLocation $x [expr {$y + 1080}]
+$port_root setPlacementStatus PLACED
+dict for {name iterm} $branch_pins {
+    $iterm disconnect
+    $iterm connect $port_net
+}
+set port_leaves [clock_groups port_clock 20 BUFx6f_ASAP7_75t_L port_clock_leaf 16]
+set port_branches [clock_groups port_clock 110 BUFx12f_ASAP7_75t_L port_clock_branch 8]
+set port_trunks [clock_groups port_clock 220 BUFx12f_ASAP7_75t_L port_clock_trunk 8]
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+puts [format "port branch: %d of %d port registers, tap %s %.1f ps ahead, %d leaves, %d branches, %d trunks" \
+    [dict size $branch_pins] [dict size $port_pins] [$tap getName] $tap_ahead [llength $port_leaves] \
+    [llength $port_branches] [llength $port_trunks]]
+
+# Branch delays
+set port_delays 0
+for {set round 0} {$round < 20} {incr round} {
+    set added 0
+    foreach name $port_branches {
+        if {[mean_offset [branch_sinks $name] fast] < $port_target - 4} {
+            set iterm [[$block findInst $name] findITerm A]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] port_clock_delay_$port_delays]
+            set output [odb::dbNet_create $block port_clock_delay_${port_delays}_net]
+            $output setSigType CLOCK
+            set input [$iterm getNet]
+            $iterm disconnect
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $output
+            $iterm connect $output
+            lassign [[$iterm getInst] getLocation] x y
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            incr port_delays
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+}
+# The branch moves the mean, so the tiles' lead is restored by delays above
+# the branch's root, which keep the branch's own offset
+set root_delays 0
+while {[mean_tile_offset] > $tile_lead && $root_delays < 6} {
+    estimate_parasitics -placement
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$tap getName] -buffer_name register_root_delay
+    detailed_placement -max_displacement $displacement
+    estimate_parasitics -placement
+    incr root_delays
+}
+
+set report [open $build/reports/cts_port_branch.txt w]
+puts $report [format "%-22s %d of %d" port_registers [dict size $branch_pins] [dict size $port_pins]]
+puts $report [format "%-22s %s, %.1f ps ahead of %s at FF" tap [$tap getName] $tap_ahead [$tree_root getName]]
+puts $report [format "%-22s %d leaves, %d branches, %d trunks, %d delay buffers" buffers \
+    [llength $port_leaves] [llength $port_branches] [llength $port_trunks] $port_delays]
+foreach name $port_branches {
+    set sinks [branch_sinks $name]
+    puts $report [format "%-22s %3d registers  fast %+6.1f ps  slow %+6.1f ps" $name [llength $sinks] \
+        [mean_offset $sinks fast] [mean_offset $sinks slow]]
+}
+puts $report [format "%-22s fast %+6.1f ps  slow %+6.1f ps" all [mean_offset [dict keys $branch_pins] fast] \
+    [mean_offset [dict keys $branch_pins] slow]]
+puts $report [format "%-22s %d delay buffers below the branch root, %d above it; tiles' mean offset %+.1f ps at SS" \
+    register_tree $register_delays $root_delays [mean_tile_offset]]
+close $report
+puts [exec cat $build/reports/cts_port_branch.txt]
+
+# The budgets' reference is picked again on the final tree
+constrain_for_repair
+set_propagated_clock [all_clocks]
 
 # ---- Repair ----------------------------------------------------------------
 source flow/scripts/hold.tcl

@@ -1,0 +1,103 @@
+Input port registers on a clock branch of their own
+===================================================
+
+The top carried about 4,100 hold buffers, a sixth of its routed cells. On
+the tree stage of this build (commit dbf5bfd, main's tree) the census gave
+3,889, of which 3,718 sat on input port paths. The budgets' reference is
+timed on its early clock and a capturing register on its late one, with
+no common path credited between them, so the 5% derates on the tree's
+375 ps insertion at FF cost 37.5 ps before the register's own offset.
+An input register 12 ps behind the mean needed about seven hold buffers::
+
+      0.0  371.0 v input external delay, rst_n
+     11.7  382.7 v u_reset.u_core_sync.first_stage/D (after input14865)
+    410.7          clock, late; 8.0 uncertainty, 11.0 hold
+    -47.0          slack before repair, fast corner
+
+The top's clock tree stage now moves the registers with under 10 ps of
+hold from an input port before repair onto a branch of their own, tapped
+from the register tree's delay chain and delayed until they sit 50 ps
+ahead of the mean at FF (specification, top clock tree). The arrival
+window of each class is derived there, and the changed plan was reviewed
+(design review, C1 to C10).
+
+Attempts
+--------
+
+Every attempt started from the same tree, the tree stage of this build
+before its repair, and ran the stage's own repair. The stage's hold
+buffers are counted by ``make census``.
+
+=====  ==============================================  ============  ==========  ==================================
+Try    Change                                          Hold buffers  Setup (SS)  What limited it
+=====  ==============================================  ============  ==========  ==================================
+--     main's tree                                     3,889         +1.8 ps     --
+1      each port register leaf fed from a net one or   not run to    --          the new inputs on the upper nets
+       two levels higher in its own branch             repair                    slowed the whole tree: mean +14 to
+                                                                                 +19 ps at FF, port registers no
+                                                                                 earlier
+2      own branch from the delay chain, 107 ps ahead   2,761         -5.4 ps     target too small for the derates;
+       of the register tree, registers at -25 ps (FF)                            long wires move the branch 4 times
+                                                                                 as far at SS (-18.8 against -78.6
+                                                                                 ps), and registers with long setup
+                                                                                 paths moved too (-90.7 ps before
+                                                                                 repair, ``disp_store[1]`` to the
+                                                                                 load queue's tail)
+2b     as 2 with a trunk buffer for each half          2,203         -19.2 ps    same
+3      as 2b, 50 ps ahead at FF, only registers with   1,382         +0.1 ps     the tiles now lag the spine's mean
+       setup room for twice their advance                                        by 15 to 19 ps at SS
+4      as 3 in the flow, tiles' lead restored below    1,129         +0.5 ps     the branch then followed the main
+       the branch's root                                                         tree: tiles lead by 45 ps at SS
+5      as 3 in the flow, tiles' lead restored above    991           +0.1 ps     the committed tree
+       the branch's root
+=====  ==============================================  ============  ==========  ==================================
+
+Tries 1 to 3 and the -40 ps variant of try 3 (1,489 hold buffers) were
+scripts outside the flow, on that tree. Tries 4 and 5 are the clock tree
+stage itself.
+
+Result
+------
+
+The clock tree stage of try 5 (``make LEVEL=lsq_top groute NUM_CORES=12``)
+reports::
+
+    port_registers         539 of 552
+    tap                    delaynet_2_clk, 116.7 ps ahead of clkbuf_0_clk_regs at FF
+    buffers                45 leaves, 7 branches, 2 trunks, 16 delay buffers
+    all                    fast  -49.3 ps  slow -101.4 ps
+    register_tree          1 delay buffers below the branch root, 2 above it; tiles' mean offset -12.3 ps at SS
+
+The census of the two tree stages, by class:
+
+==================  =============  =============
+Figure              main's tree    port branch
+==================  =============  =============
+input port paths    3,718          143
+scan hops           164            242
+scan_en             4              2
+other               3              603
+hold buffers        3,889          990
+hold-buffer area    283.5 um2      72.2 um2
+spine cells placed  24,853         22,017
+setup (SS)          +1.8 ps        +0.1 ps
+hold (FF / SS)      +9.8 / +28.9   +9.1 / +20.1
+mean insertion      602.6 / 373.5  597.1 / 372.8
+(SS / FF)
+==================  =============  =============
+
+The spine had 15,678 synthesized cells. The other class is now mostly the
+search broadcast from the port registers into the nearest tiles
+(``u_tile0`` and ``u_tile7`` load fields, ``u_tile3`` and ``u_tile4``
+allocation tags), where the wire is short. The stage's own summary counts
+991 hold buffers; the one more is a ``hold_isolate`` buffer, which the
+census leaves out.
+
+Not yet run
+-----------
+
+This record stops at the tree stage. Global route, the route, the ECO,
+sign-off, flat timing, the virus power at TT and the census of the routed
+top are not yet measured on this tree. Whether sign-off's clocks check
+accepts port registers 49 ps (FF) and 101 ps (SS) ahead of the mean is not
+known (design review C1).

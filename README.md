@@ -101,8 +101,16 @@ Known weaknesses, not yet mended:
   route (-10.1 ps at global route, -42.5 ps on the routed SPEF), so the
   threshold swaps of the ECO carry much of the top's setup closure (50
   swaps in run clean-signoff-pass).
-- The top carries 4,141 hold buffers (4,192 in release 1.0); their
-  causes were last counted on an earlier top (run top-hold-census).
+- The top carries 4,141 hold buffers (4,192 in release 1.0). On this
+  build's clock tree stage, 3,718 of its 3,889 sat on input port paths
+  (`make census`, run top-port-clock), because the budgets' reference is
+  timed on its early clock and a port register on its late one. The
+  clock tree stage now puts the input port registers on a branch of
+  their own, 49.3 ps ahead of the mean at FF and 101.4 ps at SS, and the
+  stage then ends with 991 hold buffers and setup +0.1 ps at SS (run
+  top-port-clock). That tree has not yet been routed or signed off.
+  Whether sign-off's clocks check accepts its port registers so far
+  ahead of the mean is not known.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -133,23 +141,25 @@ Known weaknesses, not yet mended:
   worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
   275 uW nearby. So the clock buffers over the entry registers, the risk
   the specification names, were not spread.
-- The top's final summary counts router markers from the ECO route's
-  report. That report is written before the repair step, so the top
-  reads 1 there, where the repair step's report and sign-off read 0.
-- The top's ECO keeps fixed input hold margins (16 ps at FF, 17 ps at
-  SS) for the tiles' clock lead, which flat timing takes into its port
-  reference. The margins do not follow the lead that the clock tree
-  stage reports.
+- The top's final summary now counts router markers in the report of
+  the last route step, and the top's ECO takes its input hold margins
+  from the tiles' clock lead and register count, with a 6 ps allowance,
+  in place of the fixed 16 and 17 ps. Neither has yet run on a top.
 - `make signoff` adds the tile's one run of record to the top's drop at
   each instance; the sum over each instance's own run is `make ir-maps`.
 
 Open work:
 
-1. The integration notes' figures on the build of run top-ir-closure,
-   and a clean checkout's `make signoff` from synthesis on it, before it
-   is named a release.
-2. The top's south pin band drop (7.60 mV VSS). The limit holds
-   (combined 1.737% at 1.25 times virus power, against 3%).
+1. The top with the port register branch through route, ECO and
+   sign-off, with the census of the routed top, the virus power and flat
+   timing in both modes.
+2. The top's early models written and read back by `make views-check`.
+3. One `make signoff` from a clean checkout (at its pinned 12 threads),
+   the integration notes recomputed on it, and release 1.1 named by its
+   commit. The last clean rebuild took 22,965 s.
+4. The top's south pin band drop (7.60 mV VSS), measured again on the
+   new tree. The limit holds (combined 1.737% at 1.25 times virus power,
+   against 3%).
 
 ## Documents
 
@@ -180,7 +190,7 @@ Other targets:
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
 | `make LEVEL=lsq_tile early-views` | Early SS/TT/FF Liberty of a level beside its views, with the earliest clock-to-output arcs, for hold at the level above (also run by `abstract`) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the tile and the top, the own checks and flat timing; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Both levels from a clean checkout to GDS at 12 threads, whatever `NUM_CORES` says, `signoff run` on the tile and the top, the own checks and flat timing; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, late and early SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
 | `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the late and early Liberty models against flat timing of the netlists and SPEF at SS and FF, failing where a model is more than 2 ps optimistic; `VIEWS_LEVEL=lsq_tile` checks the tile's models |
 | `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |

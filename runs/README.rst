@@ -78,7 +78,7 @@ tile-ir-north-pair           signoff      +1.8       0          +5.4      0     
 top-ir-closure               signoff      +3.7       0          +6.4 FF   0         0      both PASS, flat met; IR sum 1.390%
 hold-census                  groute       --         --         --        --        --     top 3,900 hold buffers at groute, tile 56
 views-hold-model             views        --         --         --        --        --     tile early models, hold +21.5 to -0.1 ps
-top-port-clock               cts          +0.1       0          +9.1 FF   not run   --     top 991 hold buffers (3,889 before)
+top-port-clock               groute       +0.4       0          -0.5 FF   0         --     top 1,208 hold buffers (3,900 before)
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -59,8 +59,8 @@ stage itself.
 Result
 ------
 
-The clock tree stage of try 5 (``make LEVEL=lsq_top groute NUM_CORES=12``)
-reports::
+The clock tree stage of try 5 (``make LEVEL=lsq_top groute NUM_CORES=12``,
+commit 7aa93b7's flow) reports::
 
     port_registers         539 of 552
     tap                    delaynet_2_clk, 116.7 ps ahead of clkbuf_0_clk_regs at FF
@@ -68,23 +68,28 @@ reports::
     all                    fast  -49.3 ps  slow -101.4 ps
     register_tree          1 delay buffers below the branch root, 2 above it; tiles' mean offset -12.3 ps at SS
 
-The census of the two tree stages, by class:
+The census of both trees at the tree stage and after global route, by
+class:
 
-==================  =============  =============
-Figure              main's tree    port branch
-==================  =============  =============
-input port paths    3,718          143
-scan hops           164            242
-scan_en             4              2
-other               3              603
-hold buffers        3,889          990
-hold-buffer area    283.5 um2      72.2 um2
-spine cells placed  24,853         22,017
-setup (SS)          +1.8 ps        +0.1 ps
-hold (FF / SS)      +9.8 / +28.9   +9.1 / +20.1
-mean insertion      602.6 / 373.5  597.1 / 372.8
-(SS / FF)
-==================  =============  =============
+==================  =============  =============  =============  =============
+Figure              main, cts      branch, cts    main, groute   branch, groute
+==================  =============  =============  =============  =============
+input port paths    3,718          143            3,718          148
+scan hops           164            242            175            250
+scan_en             4              2              4              2
+other               3              603            3              808
+hold buffers        3,889          990            3,900          1,208
+hold-buffer area    283.5 um2      72.2 um2       284.3 um2      88.1 um2
+spine cells placed  24,853         22,017         24,872         22,244
+setup (SS)          +1.8 ps        +0.1 ps        -2.8 ps        +0.4 ps
+hold (FF)           +9.8 ps        +9.1 ps        +7.7 ps        -0.5 ps
+==================  =============  =============  =============  =============
+
+Global route of the branch's tree had no overflow. Its hold repair, at a
+7 ps margin, added 218 buffers, nearly all in the other class, and left
+hold 0.5 ps under 0 at FF on ``u_tile0/store_index[2]``, for the ECO.
+With 1,208 hold buffers after global route the aim of at most 1,000 on the
+top is missed, by the broadcast into the nearest tiles.
 
 The spine had 15,678 synthesized cells. The other class is now mostly the
 search broadcast from the port registers into the nearest tiles
@@ -96,7 +101,7 @@ census leaves out.
 Not yet run
 -----------
 
-This record stops at the tree stage. Global route, the route, the ECO,
+This record stops at global route. The route, the ECO,
 sign-off, flat timing, the virus power at TT and the census of the routed
 top are not yet measured on this tree. Whether sign-off's clocks check
 accepts port registers 49 ps (FF) and 101 ps (SS) ahead of the mean is not

@@ -107,8 +107,11 @@ Known weaknesses, not yet mended:
   timed on its early clock and a port register on its late one. The
   clock tree stage now puts the input port registers on a branch of
   their own, 49.3 ps ahead of the mean at FF and 101.4 ps at SS, and the
-  stage then ends with 991 hold buffers and setup +0.1 ps at SS (run
-  top-port-clock). That tree has not yet been routed or signed off.
+  stage then ends with 991 hold buffers and setup +0.1 ps at SS, and
+  global route with 1,208, no overflow, setup +0.4 ps at SS and hold
+  0.5 ps under 0 at FF for the ECO (run top-port-clock). The broadcast
+  into the nearest tiles takes most of what is left. That tree has not
+  yet been routed or signed off.
   Whether sign-off's clocks check accepts its port registers so far
   ahead of the mean is not known.
 - The cross-bank merge has no placement region: synthesis folds its OR

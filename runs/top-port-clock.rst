@@ -98,10 +98,18 @@ allocation tags), where the wire is short. The stage's own summary counts
 991 hold buffers; the one more is a ``hold_isolate`` buffer, which the
 census leaves out.
 
+The detailed route of that tree (commit 8beca57's flow, 5,141 s at 12
+threads) ended with one marker, an M6 short between ``u_tile1`` and
+``net9547`` at the tile's pin edge (x = 50.229 to 50.276 um, y = 206.85
+um), of the kind that the ECO's repair step routes again on widened
+guides. On the same build the tile passed sign-off again
+(``SIGNOFF PASS lsq_tile: 28 passed``, setup +1.847 ps, hold +5.352 ps,
+10.558 mW at TT), with the figures of main's last clean rebuild.
+
 Not yet run
 -----------
 
-This record stops at global route. The route, the ECO,
+This record stops at the detailed route. The ECO,
 sign-off, flat timing, the virus power at TT and the census of the routed
 top are not yet measured on this tree. Whether sign-off's clocks check
 accepts port registers 49 ps (FF) and 101 ps (SS) ahead of the mean is not

@@ -110,8 +110,9 @@ Known weaknesses, not yet mended:
   stage then ends with 991 hold buffers and setup +0.1 ps at SS, and
   global route with 1,208, no overflow, setup +0.4 ps at SS and hold
   0.5 ps under 0 at FF for the ECO (run top-port-clock). The broadcast
-  into the nearest tiles takes most of what is left. That tree has not
-  yet been routed or signed off.
+  into the nearest tiles takes most of what is left. Its detailed route
+  ended with one M6 short against `u_tile1`'s pin edge, for the ECO's
+  repair step. It has not yet been through the ECO or signed off.
   Whether sign-off's clocks check accepts its port registers so far
   ahead of the mean is not known.
 - The cross-bank merge has no placement region: synthesis folds its OR

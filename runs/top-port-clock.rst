@@ -106,10 +106,26 @@ guides. On the same build the tile passed sign-off again
 (``SIGNOFF PASS lsq_tile: 28 passed``, setup +1.847 ps, hold +5.352 ps,
 10.558 mW at TT), with the figures of main's last clean rebuild.
 
+The ECO stage was still running when this record was written. Its log
+shows, in order::
+
+    before    setup_slow   -67.6 ps  hold_slow   -1.4 ps  setup_fast   176.3 ps  hold_fast    1.6 ps  slew_pins 57
+    eco: slew limit 313.6 ps, 2.0% under 320.0 ps
+    eco: 3 nets over the slew limit, 3 split
+    eco: 4 nets of at least 24 loads under 0.0 ps of setup split, 21 buffers
+    input_hold_margin       fast 15.1 ps (flat mean -9.3 ps, reference -5.2 ps)  slow 21.9 ps (flat mean -14.2 ps, reference -3.3 ps)
+    eco: 238 hold pins under 5.0 ps, 244 buffers added (12 pins padded up their path), 0 left for setup
+
+The ECO's route left the same short against ``u_tile1``, and the threshold
+swaps were under way (worst setup -30.2 ps, then -17.9 ps, on the
+extraction). The route's extraction reads setup 68 ps under 0 at SS,
+against 42.5 ps in release 1.0's build, so the swaps carry more here.
+With the ECO's 244 hold buffers the routed top would hold about 1,450.
+
 Not yet run
 -----------
 
-This record stops at the detailed route. The ECO,
+This record stops inside the ECO stage. The rest of the ECO,
 sign-off, flat timing, the virus power at TT and the census of the routed
 top are not yet measured on this tree. Whether sign-off's clocks check
 accepts port registers 49 ps (FF) and 101 ps (SS) ahead of the mean is not

@@ -182,11 +182,14 @@ not yet been made.
 |         |          | views-clean).                                | one in section 8 of the Okavango-LSQ   |                      |         |
 |         |          |                                              | integration notes.                     |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| C1      | high     | Sign-off's clocks check wants registers on   | The offset is the design's, derived in | top sign-off         | planned |
-|         |          | port paths near the mean, and the input port | section 10.6. Should the check refuse  |                      |         |
-|         |          | registers sit 49.3 ps (FF) and 101.4 ps (SS) | it, the registers are listed as        |                      |         |
-|         |          | ahead of it.                                 | clocked apart for pin timing, with     |                      |         |
-|         |          |                                              | that reason.                           |                      |         |
+| C1      | high     | Sign-off's clocks check wants registers on   | Each branch is delayed until its       | run top-port-window  | open    |
+|         |          | port paths within 5% of the period (58.8 ps) | earliest register is at most 46.8 ps   | (tree stage); top    |         |
+|         |          | of the mean at every corner. The branch sat  | ahead at SS, and repeaters on its long | sign-off             |         |
+|         |          | 49.3 ps (FF) and 101.4 ps (SS) ahead of it,  | wires keep the FF advance (22.6 ps)    |                      |         |
+|         |          | and on the routed top the check failed:      | near the SS one (36.3 ps), section     |                      |         |
+|         |          | 123.9 ps at SS, 545 of 1,466 port registers  | 10.6. The registers are not listed as  |                      |         |
+|         |          | outside the window (run top-port-window).    | clocked apart, since the budgets count |                      |         |
+|         |          |                                              | from the mean.                         |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C2      | high     | Hold is closed at FF, but the branch moves   | Hold is repaired at SS and FF alike in | run top-port-clock   | done    |
 |         |          | twice as far at SS as at FF while delays     | every stage (section 10.6). The tree   |                      |         |

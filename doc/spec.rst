@@ -556,8 +556,8 @@ chain. Buffers at the register tree's root, and above the port branch's
 root once it is built, then keep the tiles' registers 10 ps or more ahead
 of the spine's mean at SS, where the forward results leave the tiles. The
 lead has no upper bound of its own. In the tree stage of run
-top-port-clock it is 12.3 ps at SS, and the spine's mean insertion is
-597.1 ps at SS and 372.8 ps at FF.
+top-port-window it is 19.7 ps at SS, and the spine's mean insertion is
+604.6 ps at SS and 372.8 ps at FF.
 
 The port budgets count from one register near the mean. In a hold check
 that register's clock is taken early (0.95 derate) and the capturing
@@ -575,9 +575,9 @@ clock-to-output of about 35 ps at FF.
 ==================  ===========================================  ==========================================
 Class               Hold at FF                                   Setup at SS
 ==================  ===========================================  ==========================================
-Input port          c <= d - 8 - t_hold - 2 x 0.05 x r - m,      c >= B - T + d + t_setup + 35 +
-registers           about -50 ps with the ECO's input margin m   2 x 0.05 x r, binding for d over about
-                                                                 330 ps at c = -100 ps and B = 640 ps
+Input port          c <= d - 8 - t_hold - 2 x 0.05 x r - m, and  c >= B - T + d + t_setup + 35 +
+registers           c >= -58.8 ps at every corner (sign-off's    2 x 0.05 x r, binding for d over about
+                    window), so about -25 ps at FF               380 ps at c = -50 ps and B = 640 ps
 Output port         c >= 8 + 2 x 0.05 x r - t_cq - d,            c <= T - B - 35 - 2 x 0.05 x r - t_cq
 registers           about -10 ps for d of 20 ps                  minus d, with B = 470 or 640 ps
 Tile pins           tile registers 10 ps or more ahead of the    the same
@@ -591,15 +591,32 @@ query, as the registers with under 10 ps of hold from an input port before
 any repair, and moved to their own branch: a leaf buffer for at most 16 of
 them in each 20 um square, a branch buffer for each 110 um square and a
 trunk buffer for each half of the spine. Its root taps the delay chain
-about 110 ps ahead of the register tree's first buffer, and each branch is
-then delayed until its registers sit 50 ps ahead of the mean at FF. The
-branch's long wires move it about twice as far at SS as at FF (101.4 ps
-against 49.3 ps in run top-port-clock). A register stays on the main tree
-when its setup at SS has no room for twice its advance at FF and 20 ps
+about 80 ps (FF) ahead of the register tree's first buffer.
+
+Sign-off bounds how far the branch may lead. It holds every register on a
+port path within 5% of the period of the mean arrival, 58.8 ps, at each
+corner. Cell delays at SS are about 1.6 to 1.9 times those at FF, so the
+window binds at SS: a branch 49.3 ps ahead at FF had its earliest register
+123.9 ps ahead at SS on the routed top, and 545 of the 1,466 registers on
+port paths lay outside the window (run top-port-window). Each branch is
+therefore delayed until its earliest register sits no more than 46.8 ps
+ahead of the mean at SS, the window less 12 ps for the difference between
+the tree stage's estimate and the routed extraction.
+
+The FF advance that this leaves depends on what the branch's delay is made
+of. A lead that comes from fewer cells shrinks at FF by the cells' corner
+ratio, and a wire delay, which is the same at every corner, shrinks it
+further. The branch's unbuffered wires from the middle of the die to the
+pin bands first left it only 8.7 ps ahead at FF for 34.7 ps at SS. With a
+repeater for each 45 um on every load further than 60 um from its driver
+on the root, trunk and branch nets (8 repeaters), the branch sits 22.6 ps
+ahead at FF and 36.3 ps at SS, its earliest register 30.7 ps and 46.0 ps
+ahead (tree stage of run top-port-window). A register stays on the main
+tree when its setup at SS has no room for its advance there and 20 ps
 more, which keeps the setup window above. Registers on output paths stay
-on the main tree, within 30 ps of the mean. One early by more than the
-output hold window allows, or a port register that also drives an output,
-is padded by hold repair.
+on the main tree, within 32 ps of the mean at SS on that tree stage. One
+early by more than the output hold window allows, or a port register that
+also drives an output, is padded by hold repair.
 
 The branch launches earlier into the paths that leave the port registers,
 most of them the search broadcast into the tiles. On the nearest tiles

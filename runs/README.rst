@@ -79,6 +79,7 @@ top-ir-closure               signoff      +3.7       0          +6.4 FF   0     
 hold-census                  groute       --         --         --        --        --     top 3,900 hold buffers at groute, tile 56
 views-hold-model             views        --         --         --        --        --     tile early models, hold +21.5 to -0.1 ps
 top-port-clock               groute       +0.4       0          -0.5 FF   0         --     top 1,208 hold buffers (3,900 before)
+top-port-window              cts          +0.4       0          +8.9 FF   --        --     top 1,747 hold buffers; clocks 123.9 ps before
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

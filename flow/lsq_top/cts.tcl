@@ -152,15 +152,25 @@ puts [format "register tree: %d delay buffers, tiles' mean offset %+.1f ps at SS
 # cost 37 ps, so an input register clocked at the mean needed about seven
 # hold buffers on every bit (3,718 of 3,889 after repair, run
 # top-port-clock). Registers with less than 10 ps of hold from an input
-# port before repair, whose setup at SS has room for about twice their
-# advance at FF, therefore move to a branch of their own: a root buffer on
-# the register tree's delay chain 110 ps ahead of its first tree buffer,
+# port before repair, whose setup at SS has room for their advance there
+# and 20 ps more, therefore move to a branch of their own: a root buffer on
+# the register tree's delay chain 80 ps ahead of its first tree buffer,
 # a branch buffer for each 110 um square and a leaf for at most 16 of them
-# in each 20 um square. Each branch is then delayed until its registers sit
-# 50 ps ahead of the mean at FF, the arrival window derived in the
+# in each 20 um square.
+#
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean arrival at each corner (58.8 ps), and the branch's advance at SS
+# is about twice its advance at FF. A branch 50 ps ahead at FF put its
+# earliest register 123.9 ps ahead at SS on the routed top (run
+# top-port-window). Each branch is therefore delayed until its earliest
+# register sits no more than the window less 12 ps ahead of the mean at
+# SS; the 12 ps cover the difference between this stage's placement
+# estimate and the routed extraction. The window is derived in the
 # specification (top clock tree).
-set port_target -50.0
-set port_tap_advance 110.0
+set period [sta::time_sta_ui [[sta::find_clock clk] period]]
+set port_window [expr {0.05 * $period}]
+set port_target [expr {-($port_window - 12.0)}]
+set port_tap_advance 80.0
 
 proc port_inputs {} {
     set inputs {}
@@ -188,6 +198,19 @@ proc mean_offset {pins corner} {
         set sum [expr {$sum + [pin_arrival [get_pins $pin] $corner]}]
     }
     return [expr {$sum / [llength $pins] - [mean_clock_arrival clk $corner]}]
+}
+
+# The earliest register of a set, against the mean
+proc earliest_offset {pins corner} {
+    sta::worst_slack_cmd max
+    set earliest {}
+    foreach pin $pins {
+        set arrival [pin_arrival [get_pins $pin] $corner]
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return [expr {$earliest - [mean_clock_arrival clk $corner]}]
 }
 
 # Loads of a net in squares of the pitch, in groups of at most the limit,
@@ -235,6 +258,58 @@ proc clock_groups {net_name pitch cell prefix group_limit} {
     return $buffers
 }
 
+# Repeaters on the loads of a net that lie further than the limit from its
+# driver, one for each step along the path, first along y and then along x
+proc repeat_long_loads {net_name limit step cell prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set net [$block findNet $net_name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x0 y0
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set added 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x1 y1
+        set dx [expr {($x1 - $x0) / double($dbu)}]
+        set dy [expr {($y1 - $y0) / double($dbu)}]
+        set length [expr {abs($dx) + abs($dy)}]
+        if {$length <= $limit} {
+            continue
+        }
+        set count [expr {int(ceil($length / $step)) - 1}]
+        set input $net
+        for {set i 1} {$i <= $count} {incr i} {
+            set along [expr {$length * $i / ($count + 1)}]
+            if {$along <= abs($dy)} {
+                set x $x0
+                set y [expr {$y0 + ($dy < 0 ? -1 : 1) * $along * $dbu}]
+            } else {
+                set x [expr {$x0 + ($dx < 0 ? -1 : 1) * ($along - abs($dy)) * $dbu}]
+                set y $y1
+            }
+            set name ${prefix}_[incr ::port_repeaters]
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            set input $output
+        }
+        $iterm disconnect
+        $iterm connect $input
+        incr added $count
+    }
+    return $added
+}
+
 # Register clock pins below a buffer of the branch
 proc branch_sinks {name} {
     set block [ord::get_db_block]
@@ -278,10 +353,11 @@ foreach path [find_timing_paths -path_delay max -scenes slow -to $data_pins -gro
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     dict set setup [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
+set mean_slow [mean_clock_arrival clk slow]
 set branch_pins {}
 dict for {name iterm} $port_pins {
-    set offset [expr {[pin_arrival [get_pins $name] fast] - $mean_fast}]
-    set need [expr {2.0 * ($offset - $port_target) + 20.0}]
+    set offset [expr {[pin_arrival [get_pins $name] slow] - $mean_slow}]
+    set need [expr {$offset - $port_target + 20.0}]
     set data [file dirname $name]/D
     if {[dict exists $setup $data] && [dict get $setup $data] >= $need} {
         dict set branch_pins $name $iterm
@@ -321,6 +397,19 @@ dict for {name iterm} $branch_pins {
 set port_leaves [clock_groups port_clock 20 BUFx6f_ASAP7_75t_L port_clock_leaf 16]
 set port_branches [clock_groups port_clock 110 BUFx12f_ASAP7_75t_L port_clock_branch 8]
 set port_trunks [clock_groups port_clock 220 BUFx12f_ASAP7_75t_L port_clock_trunk 8]
+# The branch's wires reach 100 um and more from the middle of the die to the
+# pin bands, and their delay, which is the same at every corner, left the
+# branch 8.6 ps behind the main tree at FF for the same cell delay (run
+# top-port-window). Sign-off's window binds at SS, where cell delays are
+# about 1.9 times those at FF, so the advance that the window allows at FF
+# is largest when it comes from wires that are shorter than the main
+# tree's. Every load further than 60 um from its driver on the root, trunk
+# and branch nets gets a repeater for each 45 um.
+set ::port_repeaters 0
+set repeated 0
+foreach net_name [concat port_clock [lmap name [concat $port_trunks $port_branches] {string cat $name _net}]] {
+    incr repeated [repeat_long_loads $net_name 60.0 45.0 BUFx12f_ASAP7_75t_L port_clock_repeater]
+}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 puts [format "port branch: %d of %d port registers, tap %s %.1f ps ahead, %d leaves, %d branches, %d trunks" \
@@ -332,7 +421,7 @@ set port_delays 0
 for {set round 0} {$round < 20} {incr round} {
     set added 0
     foreach name $port_branches {
-        if {[mean_offset [branch_sinks $name] fast] < $port_target - 4} {
+        if {[earliest_offset [branch_sinks $name] slow] < $port_target} {
             set iterm [[$block findInst $name] findITerm A]
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] port_clock_delay_$port_delays]
             set output [odb::dbNet_create $block port_clock_delay_${port_delays}_net]
@@ -369,17 +458,39 @@ while {[mean_tile_offset] > $tile_lead && $root_delays < 6} {
 set report [open $build/reports/cts_port_branch.txt w]
 puts $report [format "%-22s %d of %d" port_registers [dict size $branch_pins] [dict size $port_pins]]
 puts $report [format "%-22s %s, %.1f ps ahead of %s at FF" tap [$tap getName] $tap_ahead [$tree_root getName]]
-puts $report [format "%-22s %d leaves, %d branches, %d trunks, %d delay buffers" buffers \
-    [llength $port_leaves] [llength $port_branches] [llength $port_trunks] $port_delays]
+puts $report [format "%-22s %d leaves, %d branches, %d trunks, %d repeaters, %d delay buffers" buffers \
+    [llength $port_leaves] [llength $port_branches] [llength $port_trunks] $repeated $port_delays]
 foreach name $port_branches {
     set sinks [branch_sinks $name]
-    puts $report [format "%-22s %3d registers  fast %+6.1f ps  slow %+6.1f ps" $name [llength $sinks] \
-        [mean_offset $sinks fast] [mean_offset $sinks slow]]
+    puts $report [format "%-22s %3d registers  fast %+6.1f ps  slow %+6.1f ps  earliest fast %+6.1f ps  slow %+6.1f ps" \
+        $name [llength $sinks] [mean_offset $sinks fast] [mean_offset $sinks slow] \
+        [earliest_offset $sinks fast] [earliest_offset $sinks slow]]
 }
-puts $report [format "%-22s fast %+6.1f ps  slow %+6.1f ps" all [mean_offset [dict keys $branch_pins] fast] \
-    [mean_offset [dict keys $branch_pins] slow]]
+set all_pins [dict keys $branch_pins]
+puts $report [format "%-22s fast %+6.1f ps  slow %+6.1f ps  earliest fast %+6.1f ps  slow %+6.1f ps" all \
+    [mean_offset $all_pins fast] [mean_offset $all_pins slow] [earliest_offset $all_pins fast] \
+    [earliest_offset $all_pins slow]]
+puts $report [format "%-22s %.1f ps (5%% of %.1f ps), earliest register at least %.1f ps at SS" window \
+    $port_window $period $port_target]
 puts $report [format "%-22s %d delay buffers below the branch root, %d above it; tiles' mean offset %+.1f ps at SS" \
     register_tree $register_delays $root_delays [mean_tile_offset]]
+set spread {}
+foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set offsets {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[::clock_arrival::active_edge [lindex [$pin vertices] 0]] eq ""} {
+            continue
+        }
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $arrivals clk $corner]} {
+            lappend offsets [expr {[sta::time_sta_ui [dict get $arrivals clk $corner]] - $mean}]
+        }
+    }
+    lappend spread $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
+}
+puts $report [format "%-22s slow %+6.1f to %+6.1f ps  fast %+6.1f to %+6.1f ps" registers {*}[lrange $spread 1 2] \
+    {*}[lrange $spread 4 5]]
 close $report
 puts [exec cat $build/reports/cts_port_branch.txt]
 

@@ -1,0 +1,108 @@
+The port register branch inside sign-off's port skew window
+===========================================================
+
+Run top-port-clock put the top's input port registers on a clock branch
+of their own, 49.3 ps ahead of the mean at FF and 101.4 ps at SS. Whether
+sign-off's clocks check accepts that was open (design review C1). This
+run measured it on the routed top and rebuilt the branch inside the
+check's window.
+
+The clocks check on the routed branch
+-------------------------------------
+
+``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` was started on a fresh
+clone of commit f585dfa with ``build/`` and ``HOME`` empty, at 22:10 UTC.
+It rebuilt both levels as in run top-port-clock, with the same figures at
+every stage (tile synthesis 54 s, tile route 863 s; top tree stage 991
+hold buffers, global route 1,209 and setup +0.4 ps at SS, detailed route
+1,813 s with the same single M6 marker at ``u_tile1``). While its ECO ran,
+``signoff run signoff/lsq_top.toml --only clocks,power,ir -j 3`` was run on
+a copy of that build whose ``6_final.odb`` was the detailed route's
+database (before the ECO), with its own output folder. As printed::
+
+    FAIL  clocks       13 of 16 items passed, 455 s
+            fail port_skew/func/SS/clk: 0.12392 ns (at most 0.0588), u_control.request_stalled$_SDFF_PN0_/CLK at 0.4694, mean 0.5933; 545 of 1466 port registers over
+            fail port_skew/func/TT/clk: 0.084973 ns (at most 0.0588), u_control.request_stalled$_SDFF_PN0_/CLK at 0.3662, mean 0.4512; 539 of 1466 port registers over
+            fail port_skew/func/FF/clk: 0.063237 ns (at most 0.0588), u_control.request_stalled$_SDFF_PN0_/CLK at 0.309, mean 0.3723; 31 of 1466 port registers over
+    PASS  power        4 of 4 items passed, 166 s
+            pass total: 24.26 mW on the run test=virus, mode func, corner TT
+    PASS  ir           2 of 2 items passed, 330 s
+            pass drop/VDD: 0.90243 % (at most 1.8), 6.32 mV at port_clock_root (90.72, 203.31)
+            pass drop/VSS: 0.69129 % (at most 1.8), 4.84 mV at input14583 (128.493, 1.08)
+
+The check holds every register on a port path within 5% of the period
+(58.8 ps) of the mean arrival at each corner. The shift mode's window is
+wider (0.5 ns) and passed. The registers were not listed as clocked apart
+for pin timing, which design review C1 had planned: the port budgets
+count from the mean, so that listing would lift sign-off's bound on port
+skew for 545 registers. The branch was changed instead, and the clean run
+was stopped in its ECO (7,020 s after its start). Its ECO had reached the
+figures of run top-port-clock's (route extraction -67.6 ps at SS, 244
+hold buffers, input hold margins 15.1 ps FF and 21.9 ps SS).
+
+The power and drop above are of the routed top before its ECO, with the
+tiles counted by their views only. They are not sign-off figures of a
+finished build.
+
+The branch inside the window
+----------------------------
+
+Two changes to the tree stage (``flow/lsq_top/cts.tcl``), each run on the
+placed database of the clean run above:
+
+- Each branch is delayed until its earliest register is at most the
+  window less 12 ps (46.8 ps) ahead of the mean at SS, where before its
+  mean was delayed to 50 ps ahead at FF. A register joins the branch only
+  where its setup at SS has room for its advance there and 20 ps more. The
+  root taps the delay chain 80 ps (FF) ahead of the register tree rather
+  than 110 ps.
+- The branch's root, trunk and branch nets get a repeater for each 45 um
+  on every load further than 60 um from its driver. Without them the
+  branch's wires, whose delay is the same at every corner, left it only
+  8.7 ps ahead at FF for 34.7 ps at SS.
+
+The stage's report (``reports/cts_port_branch.txt``), offsets from the
+mean of the spine's registers, as printed for the second change::
+
+    port_registers         539 of 552
+    tap                    delaynet_5_clk, 87.5 ps ahead of clkbuf_0_clk_regs at FF
+    buffers                45 leaves, 7 branches, 2 trunks, 8 repeaters, 34 delay buffers
+    all                    fast  -22.6 ps  slow  -36.3 ps  earliest fast  -30.7 ps  slow  -46.0 ps
+    window                 58.8 ps (5% of 1176.0 ps), earliest register at least -46.8 ps at SS
+    register_tree          1 delay buffers below the branch root, 1 above it; tiles' mean offset -19.7 ps at SS
+    registers              slow -302.7 to  +32.0 ps  fast -183.8 to  +25.7 ps
+
+The ``registers`` line counts the tiles' clock pins, which are the eight
+earliest (-301.4 to -297.7 ps at SS) and which sign-off's mean leaves
+out. The latest registers are the ``fwd_data`` output registers, 31 ps
+behind the mean at SS. The first change alone (no repeaters) gave a
+branch 8.7 ps ahead at FF and 34.7 ps at SS, earliest 14.5 and 46.3 ps.
+
+Census of the tree stage (``scripts/hold_census.tcl``), by class:
+
+===========================  =====  =======  ========  ==========  =====  ==========  ========
+Tree                         Total  scan_en  Scan hop  Input port  Other  Area (um2)  Setup SS
+===========================  =====  =======  ========  ==========  =====  ==========  ========
+main's (run top-port-clock)  3,889  4        164       3,718       3      283.5       +1.8 ps
+branch, -50 ps at FF         990    2        242       143         603    72.2        +0.1 ps
+window, no repeaters         2,561  1        226       2,325       9      186.7       +0.6 ps
+window, repeaters            1,747  1        237       1,388       121    127.4       +0.4 ps
+===========================  =====  =======  ========  ==========  =====  ==========  ========
+
+Hold at the tree stage of the last row is +8.9 ps at FF and +23.6 ps at
+SS; the spine's mean insertion is 604.6 ps at SS and 372.8 ps at FF, and
+22,808 spine cells are placed. The branch at -50 ps (FF) had the fewest
+hold buffers but lies outside sign-off's window. Inside it, an input
+register can lead the mean by at most 58.8 ps at SS, which at the cells'
+corner ratio is about 30 ps at FF, against the 37.5 ps of derate
+pessimism (2 x 5% x 375 ps) and 8 ps of uncertainty that a register at the
+mean must cover with data delay. About two to three hold buffers an
+input bit remain, and the aim of at most 1,000 hold buffers is missed
+inside the window.
+
+Not yet run
+-----------
+
+The rebuilt top with the last row's tree was in global route when this
+record was written. Its routing, ECO and sign-off, and whether the
+clocks check passes on it, are not yet known.

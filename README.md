@@ -14,7 +14,11 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-**Main does not rebuild to a pass.** `make signoff NUM_CORES=12` on a
+**Main does not rebuild to a pass.** A clean `make signoff` of commit
+f585dfa was stopped in the top's ECO once sign-off's clocks check,
+run on its routed top, failed on the port register branch (run
+top-port-window); main's branch has been changed and is not yet signed
+off. Before that, `make signoff NUM_CORES=12` on a
 fresh clone of commit 9aa5bff, with build/ and HOME empty, ended after
 22,965 s with `make signoff: FAIL in signoff_top verdict_top`. The tile
 passed (`SIGNOFF PASS lsq_tile: 28 passed`, setup +1.847 ps, hold
@@ -106,15 +110,18 @@ Known weaknesses, not yet mended:
   (`make census`, run top-port-clock), because the budgets' reference is
   timed on its early clock and a port register on its late one. The
   clock tree stage now puts the input port registers on a branch of
-  their own, 49.3 ps ahead of the mean at FF and 101.4 ps at SS, and the
-  stage then ends with 991 hold buffers and setup +0.1 ps at SS, and
-  global route with 1,208, no overflow, setup +0.4 ps at SS and hold
-  0.5 ps under 0 at FF for the ECO (run top-port-clock). The broadcast
-  into the nearest tiles takes most of what is left. Its detailed route
-  ended with one M6 short against `u_tile1`'s pin edge, for the ECO's
-  repair step. It has not yet been through the ECO or signed off.
-  Whether sign-off's clocks check accepts its port registers so far
-  ahead of the mean is not known.
+  their own. The first branch, 49.3 ps ahead of the mean at FF and
+  101.4 ps at SS, left 991 hold buffers at the tree stage, but failed
+  sign-off's clocks check on the routed top: it holds every register on a
+  port path within 5% of the period (58.8 ps) of the mean at each
+  corner, and the earliest sat 123.9 ps ahead at SS (run
+  top-port-window). Main's branch is now delayed until its earliest
+  register is at most 46.8 ps ahead at SS, with repeaters on its long
+  wires so that the FF advance stays near the SS one (22.6 and 36.3 ps).
+  Its tree stage holds 1,747 hold buffers (1,388 on input paths) with
+  setup +0.4 ps at SS. Inside the window the aim of at most 1,000 is
+  missed. That top is being routed; it has not been through the ECO or
+  signed off.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -154,9 +161,9 @@ Known weaknesses, not yet mended:
 
 Open work:
 
-1. The top with the port register branch through route, ECO and
-   sign-off, with the census of the routed top, the virus power and flat
-   timing in both modes.
+1. The top with the port register branch inside sign-off's window
+   through route, ECO and sign-off, with the clocks check, the census of
+   the routed top, the virus power and flat timing in both modes.
 2. The top's early models written and read back by `make views-check`.
 3. One `make signoff` from a clean checkout (at its pinned 12 threads),
    the integration notes recomputed on it, and release 1.1 named by its

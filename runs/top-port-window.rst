@@ -100,9 +100,32 @@ mean must cover with data delay. About two to three hold buffers an
 input bit remain, and the aim of at most 1,000 hold buffers is missed
 inside the window.
 
+The rebuilt top
+---------------
+
+The top was rebuilt from the tree stage with the last row's tree, in the
+build folder of the clean run above (its tile and the top's placement
+kept; commit 6a575a2's flow):
+
+- Global route (688 s): no overflow, setup +0.5 ps at SS, hold +7.0 ps at
+  FF and +28.8 ps at SS, 1,772 hold buffers, 22,847 spine cells.
+- Detailed route (1,602 s): two M6 shorts at tile pin edges (``u_tile6``
+  with ``net13148``, ``u_tile2`` with ``tile_fwd_data[653]``), of the
+  kind that the ECO's repair step routes again.
+- The ECO stopped after 98 s on ``[ERROR RSZ-3017] insertBufferBeforeLoad:
+  Failed to insert buffer before load for load pin
+  'u_search.fwd_data\[29\]$_DFF_P_/SE'``. The ``fwd_data`` output
+  registers now sit about 26 ps (FF) behind the mean, so their SE pins
+  miss hold from ``scan_en``, and the scan_en tree's nets are kept as
+  built (no buffer may go on them). The ECO now pads such a miss at the
+  first pin of its path whose net may change, the port buffer's input,
+  once, with the largest count among the pins behind it, so that every SE
+  pin is delayed alike, as the specification's top clock tree section
+  has it.
+
 Not yet run
 -----------
 
-The rebuilt top with the last row's tree was in global route when this
-record was written. Its routing, ECO and sign-off, and whether the
-clocks check passes on it, are not yet known.
+The ECO with that change, the final stage and sign-off of the rebuilt
+top, and whether the clocks check passes on it, were running when this
+record was written.

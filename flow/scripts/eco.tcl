@@ -383,12 +383,43 @@ proc hold_path_pins {pin} {
     return $names
 }
 
+# A net kept as built (the scan_en tree below its port buffer) takes no
+# buffer. A miss behind one is padded at the first pin of its path whose
+# net may change, the port buffer's input, once for every pin behind it, by
+# the largest count among them: the tree's wires then stay as built and
+# every SE pin is delayed alike (specification, top clock tree).
+proc kept_net {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    return [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+}
+set upstream {}
+
 foreach name [dict keys $failing] {
     set slack [dict get $failing $name]
     set count [expr {int(ceil(($margin - $slack) / $step))}]
     set pin [get_pins $name]
     set setup [get_property $pin slack_max]
     set target $pin
+    if {[kept_net $pin]} {
+        set target ""
+        foreach candidate [hold_path_pins $pin] {
+            set candidate_pin [get_pins -quiet $candidate]
+            if {[llength $candidate_pin] && [get_property $candidate_pin direction] eq "input"
+                && ![kept_net $candidate_pin]} {
+                set target $candidate_pin
+                break
+            }
+        }
+        if {$target eq ""} {
+            error "eco: hold of $name misses by [format %.1f $slack] ps behind a kept net, with no pin ahead of it to pad"
+        }
+        set key [get_full_name $target]
+        if {![dict exists $upstream $key] || [dict get $upstream $key] < $count} {
+            dict set upstream $key $count
+        }
+        puts "eco: hold of $name behind a kept net, to be padded at $key"
+        continue
+    }
     if {$setup < 4 * $count * $step} {
         set target ""
         foreach candidate [hold_path_pins $pin] {
@@ -415,6 +446,15 @@ foreach name [dict keys $failing] {
             -load_pins $target -buffer_name eco_hold
         incr added
     }
+}
+dict for {key count} $upstream {
+    set target [get_pins $key]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
+            -load_pins $target -buffer_name eco_hold
+        incr added
+    }
+    puts "eco: $count buffers at $key, ahead of a kept net"
 }
 puts "eco: [dict size $failing] hold pins under $margin ps, $added buffers added ($moved_up pins padded up their path), [llength $skipped] left for setup"
 foreach line $skipped {

@@ -123,9 +123,53 @@ kept; commit 6a575a2's flow):
   pin is delayed alike, as the specification's top clock tree section
   has it.
 
+Sign-off of the rebuilt top, first ECO
+--------------------------------------
+
+With that change the ECO ran to its end (commit 5ffaca0's flow): setup
+-44.9 ps at SS on the route's extraction before it, +4.4 ps after 35
+threshold swaps; input hold margins 23.6 ps (FF) and 41.1 ps (SS), since
+the tiles now lead the spine's mean by about 20 ps at SS; 294 hold
+buffers; the two shorts gone in the ECO's own route. The final stage read
+setup +4.4 ps at SS, hold +5.0 ps at FF, 2,066 hold buffers and 0 router
+markers.
+
+``signoff run signoff/lsq_top.toml --record -j 11`` (642 s), with the
+tile's run of the same build (``SIGNOFF PASS lsq_tile``, setup +1.847 ps,
+hold +5.352 ps)::
+
+    SIGNOFF FAIL lsq_top (not signed off): 27 passed; failed: clocks
+    fail port_skew/func/SS/clk: 0.063036 ns (at most 0.0588), u_search.g_store_pins[0].data[56]$_DFFE_PP_/CLK at 0.5424, mean 0.6054; 259 of 1466 port registers over
+    pass port_skew/func/TT/clk: 0.048911 ns (at most 0.0588), u_search.g_store_pins[1].addr[8]$_DFFE_PP_/CLK at 0.4076, mean 0.4565; 0 of 1466 port registers over
+    pass port_skew/func/FF/clk: 0.041286 ns (at most 0.0588), u_search.g_store_pins[1].addr[8]$_DFFE_PP_/CLK at 0.3327, mean 0.374; 0 of 1466 port registers over
+    pass setup/func/SS: 0.00612 ns (at least 0), dc_store_ready to u_control.u_drain.store_data[12]$_SDFFE_PN0P_/D
+    pass total: 109.1 mW on the run test=virus, mode func, corner TT
+    pass drop/VDD: 1.0093 % (at most 1.8), 7.06 mV at place11720 (90.612, 194.13)
+    pass drop/VSS: 1.0229 % (at most 1.8), 7.16 mV at input14582 (128.493, 1.08)
+
+Hold was +5.0 ps at FF. Every other check passed, drc and lvs included.
+The branch read about 17 ps further ahead at SS on the routed tree than
+the tree stage's placement estimate (earliest -46.0 ps there, -63.0 ps
+here), so the 12 ps margin was too small. The virus power at TT is
+109.1 mW, of which 84.5 mW is the tiles' (their views) and 24.7 mW the
+spine's, against 109.7 mW and 25.3 mW on main's tree (run
+top-ir-closure). The south pin band spot is still the top's largest
+drop, 7.16 mV on VSS at (128.49, 1.08) um under an input buffer, against
+7.60 mV before; the spine's middle reads 7.06 mV on VDD.
+
+Census of this routed top (``6_final.odb``), by class: 2,066 hold
+buffers (150.6 um2), of which 1,628 on input paths, 275 on scan hops, 2
+on scan_en and 161 other; 23,180 spine cells placed against 15,678
+synthesized. Main's routed top carried 4,141 (run top-ir-closure).
+
+The ECO now checks the window itself, on the route's extraction, before
+its other edits: a branch whose earliest register lies more than the
+window less 4 ps ahead at SS gets delay buffers at its input, counted at
+the mean delay of the tree stage's branch delays (16.6 ps at SS). Hold
+misses that this makes are padded by the ECO's hold step.
+
 Not yet run
 -----------
 
-The ECO with that change, the final stage and sign-off of the rebuilt
-top, and whether the clocks check passes on it, were running when this
-record was written.
+The ECO with the window step, and the sign-off of its top, were running
+when this record was written.

@@ -159,6 +159,84 @@ file delete $build/reports/eco_repair_drc.rpt
 remove_fillers
 global_route -start_incremental
 
+# ---- Port register window on the extracted tree ----------------------------
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean arrival at each corner. The top's clock tree stage delays each
+# branch of its input port registers until the earliest is 12 ps inside
+# that window at SS on its placement estimate, but on the routed top of run
+# top-port-window the branch read about 17 ps earlier than that estimate,
+# and 259 registers lay up to 63.0 ps ahead. Here each branch whose
+# earliest register lies further ahead than the window less 4 ps, on the
+# route's extraction, gets as many delay buffers at its input as that
+# needs, each counted at the mean delay of the tree stage's own branch
+# delays at SS. Hold misses that this makes are padded below.
+set window_lines {}
+set port_branches {}
+foreach inst [$block getInsts] {
+    if {[string match port_clock_branch_* [$inst getName]]} {
+        lappend port_branches [$inst getName]
+    }
+}
+set port_branches [lsort -dictionary $port_branches]
+if {[llength $port_branches]} {
+    proc clock_arrival_ps {pin corner} {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+    }
+    proc branch_sink_pins {name} {
+        set block [ord::get_db_block]
+        set sinks {}
+        set nets [list [[[$block findInst $name] findITerm Y] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                } else {
+                    lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        return $sinks
+    }
+    sta::worst_slack_cmd max
+    set period [sta::time_sta_ui [[sta::find_clock clk] period]]
+    set window_limit [expr {-(0.05 * $period - 4.0)}]
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[string match port_clock_delay_* [$inst getName]]} {
+            set name [$inst getName]
+            lappend delays [expr {[clock_arrival_ps [get_pins $name/Y] slow] - [clock_arrival_ps [get_pins $name/A] slow]}]
+        }
+    }
+    if {![llength $delays]} {
+        error "eco: the port clock branch has no delay buffer to measure"
+    }
+    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set mean [mean_clock_arrival clk slow]
+    set window_added 0
+    foreach name $port_branches {
+        set earliest [tcl::mathfunc::min {*}[lmap pin [branch_sink_pins $name] {clock_arrival_ps $pin slow}]]
+        set offset [expr {$earliest - $mean}]
+        set count [expr {$offset < $window_limit ? int(ceil(($window_limit - $offset) / $step)) : 0}]
+        for {set i 0} {$i < $count} {incr i} {
+            set pin [get_pins $name/A]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $pin]] \
+                -load_pins $pin -buffer_name port_clock_eco_delay
+        }
+        incr window_added $count
+        lappend window_lines [format "eco: %-20s earliest %+6.1f ps at SS, %d delay buffers" $name $offset $count]
+    }
+    lappend window_lines [format "eco: port window %.1f ps at SS, %d delay buffers of %.1f ps on the branches" \
+        $window_limit $window_added $step]
+    foreach line $window_lines {
+        puts $line
+    }
+}
+
 # ---- Slew on the extracted wires ------------------------------------------
 # repair_design times the nets that it does not touch on its own estimate
 # (EST-0027), which left a 46-load net of the forward pick at 340 ps where
@@ -602,6 +680,9 @@ puts $report [format "%-22s %d" marker_nets $marker_nets]
 puts $report [format "%-22s %d" rerouted_nets [dict size $nets]]
 puts $report [format "%-22s %d" full_reroutes $reroutes]
 puts $report [format "%-22s %d" hold_buffers_total $hold_buffers]
+foreach line $window_lines {
+    puts $report $line
+}
 close $report
 puts [exec cat $build/reports/eco_summary.txt]
 

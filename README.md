@@ -120,8 +120,13 @@ Known weaknesses, not yet mended:
   wires so that the FF advance stays near the SS one (22.6 and 36.3 ps).
   Its tree stage holds 1,747 hold buffers (1,388 on input paths) with
   setup +0.4 ps at SS. Inside the window the aim of at most 1,000 is
-  missed. That top is being routed; it has not been through the ECO or
-  signed off.
+  missed. Rebuilt on that tree, the top failed sign-off on the clocks
+  check alone: the routed branch read 17 ps further ahead at SS than the
+  tree stage's estimate (63.0 ps against 58.8, 259 registers), while
+  setup (+6.1 ps), hold (+5.0 ps), drc, lvs and the rest passed, with
+  2,066 hold buffers on the routed top. The ECO now measures the window
+  on the route's extraction and delays the branches that lie outside it;
+  that ECO has not yet been signed off (run top-port-window).
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).

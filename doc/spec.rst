@@ -601,7 +601,11 @@ window binds at SS: a branch 49.3 ps ahead at FF had its earliest register
 port paths lay outside the window (run top-port-window). Each branch is
 therefore delayed until its earliest register sits no more than 46.8 ps
 ahead of the mean at SS, the window less 12 ps for the difference between
-the tree stage's estimate and the routed extraction.
+the tree stage's estimate and the routed extraction. That difference was
+17 ps on the routed top (run top-port-window), so the routed ECO measures
+the window again on the route's extraction, and a branch whose earliest
+register lies more than 54.8 ps ahead at SS gets delay buffers at its
+input, each counted at the tree stage's own branch delay at SS.
 
 The FF advance that this leaves depends on what the branch's delay is made
 of. A lead that comes from fewer cells shrinks at FF by the cells' corner

@@ -168,8 +168,51 @@ window less 4 ps ahead at SS gets delay buffers at its input, counted at
 the mean delay of the tree stage's branch delays (16.6 ps at SS). Hold
 misses that this makes are padded by the ECO's hold step.
 
+Sign-off of the rebuilt top, window step in the ECO
+---------------------------------------------------
+
+The ECO with the window step (commit 5fcd425's flow) printed::
+
+    eco: port_clock_branch_0  earliest  -62.9 ps at SS, 1 delay buffers
+    eco: port_clock_branch_1  earliest  -53.6 ps at SS, 0 delay buffers
+    eco: port_clock_branch_2  earliest  -53.4 ps at SS, 0 delay buffers
+    eco: port_clock_branch_3  earliest  -62.8 ps at SS, 1 delay buffers
+    eco: port_clock_branch_4  earliest  -62.4 ps at SS, 1 delay buffers
+    eco: port_clock_branch_5  earliest  -49.0 ps at SS, 0 delay buffers
+    eco: port_clock_branch_6  earliest  -43.7 ps at SS, 0 delay buffers
+    eco: port window -54.8 ps at SS, 3 delay buffers of 16.6 ps on the branches
+
+Its reading of the earliest register (-62.9 ps) matches sign-off's on the
+same wires (-63.0 ps). The three delayed branches then needed more input
+hold padding: 592 hold misses on input paths against 239, 677 hold
+buffers added against 294, 2,449 on the routed top. Setup was -43.9 ps
+before the swaps and +5.9 ps after 36 swaps; hold +4.5 ps at FF.
+
+``signoff run signoff/lsq_top.toml --record -j 11``::
+
+    SIGNOFF FAIL lsq_top (not signed off): 27 passed; failed: routing
+    fail rules/Lef58SpacingEndOfLine/M6: 1 in build/signoff/lsq_top/routing/violations.txt: inst:u_tile6 and net13148 at 100.214 182.544 um
+    fail rules/Metal_Spacing/M6: 1 in build/signoff/lsq_top/routing/violations.txt: inst:u_tile6 and net13148 at 100.214 182.544 um
+    pass port_skew/func/SS/clk: 0.05588 ns (at most 0.0588), u_search.g_load_pins[1].addr[1]$_DFFE_PP_/CLK at 0.5518, mean 0.6076; 0 of 1466 port registers over
+    pass port_skew/func/FF/clk: 0.034714 ns (at most 0.0588), u_search.g_load_pins[1].addr[37]$_DFFE_PP_/CLK at 0.3406, mean 0.3753; 0 of 1466 port registers over
+    pass setup/func/SS: 0.007411 ns (at least 0), dc_miss_start to u_control.u_resize.status_miss_count[6]$_SDFFE_PN0P_/D
+    pass hold/func/FF: 0.004456 ns (at least 0), u_search.g_load_pins[2].addr[31]$_DFFE_PP_/QN to u_search.g_load_pins[2].addr[35]$_DFFE_PP_/SI
+    pass total: 109.3 mW on the run test=virus, mode func, corner TT
+    pass drop/VDD: 1.0091 % (at most 1.8), 7.06 mV at place11720 (90.612, 194.13)
+    pass drop/VSS: 1.0353 % (at most 1.8), 7.25 mV at input14582 (128.493, 1.08)
+
+The clocks check passes, 2.9 ps inside the window at SS. The ECO's route
+left a spacing and an end-of-line marker between ``u_tile6`` and
+``net13148`` at the tile's pin edge; the ECO's repair step took only
+shorts against a tile, and the final summary counted the 2 markers. The
+repair step now takes every marker against a tile, of any type. Hold,
++4.46 ps at FF on a scan hop, is under the 5.1 ps that release 1.0's top
+kept, which the statement of work asks release 1.1 not to give away: the
+ECO closed hold at 5.0 ps on its estimate (its margin) and its route read
+0.5 ps worse. The top's ECO margin is now 6 ps.
+
 Not yet run
 -----------
 
-The ECO with the window step, and the sign-off of its top, were running
-when this record was written.
+The ECO with both changes, and the sign-off of its top, were running when
+this record was written.

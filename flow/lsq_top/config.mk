@@ -77,6 +77,11 @@ export GROUTE_CRITICAL_NETS   = 10
 # setup by threshold swaps that change no wire
 export ROUTED_ECO             = 1
 export ECO_SWAP               = 1
+# Hold margin of the ECO's own repair (the level default is 5 ps). On the
+# top of run top-port-window the ECO closed hold at 5.0 ps on its estimate
+# and sign-off read 4.46 ps after the ECO's route, under the 5.1 ps that
+# release 1.0's top kept; 6 ps covers that difference.
+export ECO_HOLD_MARGIN        = 6
 # Flat timing of the routed top reads input hold under the views' figures,
 # since its port reference takes the tiles' registers into the mean clock
 # arrival; the ECO adds to its input hold margin the distance by which that

@@ -1,21 +1,23 @@
 # ---------------------------------------------------------------------------
-# eco_repair.tcl  Top: nets of the ECO's route that short a tile are routed again
+# eco_repair.tcl  Top: nets of the ECO's route with a marker against a tile are routed again
 # ---------------------------------------------------------------------------
 # Runs last in the top's ECO stage, after the threshold swaps. The tiles'
 # pins lie under an obstruction that covers each tile on M1 to M6, and a
 # wire of another net can land a via or a wrong-way stub inside it at the
 # pin edge. When the ECO's route had to route every wire again (DRT-1231),
 # one such M6 short at u_tile1's pin edge was left by its 64 passes and
-# failed the sign-off's routing check (run tile-ir-north-pair). The nets of
-# every short against a tile in the ECO's marker report lose their wires
+# failed the sign-off's routing check (run tile-ir-north-pair). A spacing
+# and an end-of-line marker between u_tile6 and a net at its pin edge did
+# the same on the top of run top-port-window. The nets of every marker
+# against a tile in the ECO's marker report, of any type, lose their wires
 # and are routed again. Their global routes ran in the column of gcells
 # that straddles the tile's pin edge, changing layers there, and routed
 # again on those guides the net's short came back in 64 passes (run
 # top-ir-closure). Each such net's guides are therefore replaced by one box
 # on every signal layer: the bounding box of its old guides, two gcells
 # wider on each side and one gcell taller, so that the router can take
-# its layer changes outside the tile. The stage fails if a short against a
-# tile is left after that.
+# its layer changes outside the tile. The stage fails if a marker against
+# a tile is left after that.
 source flow/scripts/open.tcl
 open_design $build/7_3_eco.odb
 
@@ -27,9 +29,9 @@ if {![grt::have_routes]} {
     error "7_3_eco.odb holds no global routes for an incremental route"
 }
 
-# Shorts of a report whose sources include a block instance (a tile), as
-# a list of the net names of each such short
-proc tile_shorts {path} {
+# Markers of a report whose sources include a block instance (a tile), as
+# a list of the net names of each such marker
+proc tile_markers {path} {
     if {![file exists $path]} {
         error "no marker report $path"
     }
@@ -38,9 +40,6 @@ proc tile_shorts {path} {
     close $handle
     set shorts {}
     foreach {match type sources} [regexp -all -inline -line {violation type: ([^\n]+)\n\s*srcs: (.*)$} $text] {
-        if {$type ne "Short"} {
-            continue
-        }
         set tile 0
         set nets {}
         foreach source [split [string trim $sources] " "] {
@@ -88,7 +87,7 @@ proc find_net {name} {
     return $net
 }
 
-set shorts [tile_shorts $build/reports/eco_drc.rpt]
+set shorts [tile_markers $build/reports/eco_drc.rpt]
 set nets [dict create]
 foreach short $shorts {
     foreach name $short {
@@ -99,14 +98,14 @@ foreach short $shorts {
     }
 }
 set report [open $build/reports/eco_repair.txt w]
-puts $report [format "%-22s %d" tile_shorts_before [llength $shorts]]
+puts $report [format "%-22s %d" tile_markers_before [llength $shorts]]
 puts $report [format "%-22s %d" rerouted_nets [dict size $nets]]
 if {[llength $shorts] && ![dict size $nets]} {
-    error "shorts against a tile on supply nets only, which this step does not route"
+    error "markers against a tile on supply nets only, which this step does not route"
 }
 
 if {[dict size $nets]} {
-    puts "eco_repair: [llength $shorts] shorts against a tile, [dict size $nets] nets routed again: [dict keys $nets]"
+    puts "eco_repair: [llength $shorts] markers against a tile, [dict size $nets] nets routed again: [dict keys $nets]"
     set grid [$block getGCellGrid]
     if {$grid eq "NULL"} {
         error "the database has no gcell grid"
@@ -163,16 +162,16 @@ if {[dict size $nets]} {
     if {![design_is_routed]} {
         error "the design has unrouted nets after the repair route"
     }
-    set left [tile_shorts $build/reports/eco_repair_drc.rpt]
-    puts $report [format "%-22s %d" tile_shorts_after [llength $left]]
+    set left [tile_markers $build/reports/eco_repair_drc.rpt]
+    puts $report [format "%-22s %d" tile_markers_after [llength $left]]
     close $report
     if {[llength $left]} {
-        error "[llength $left] shorts against a tile are left after the repair route: $left"
+        error "[llength $left] markers against a tile are left after the repair route: $left"
     }
     write_db $build/7_3_eco.odb
 } else {
-    puts $report [format "%-22s %d" tile_shorts_after 0]
+    puts $report [format "%-22s %d" tile_markers_after 0]
     close $report
-    puts "eco_repair: no short against a tile in the ECO's route"
+    puts "eco_repair: no marker against a tile in the ECO's route"
 }
 puts [exec cat $build/reports/eco_repair.txt]

@@ -125,8 +125,14 @@ Known weaknesses, not yet mended:
   tree stage's estimate (63.0 ps against 58.8, 259 registers), while
   setup (+6.1 ps), hold (+5.0 ps), drc, lvs and the rest passed, with
   2,066 hold buffers on the routed top. The ECO now measures the window
-  on the route's extraction and delays the branches that lie outside it;
-  that ECO has not yet been signed off (run top-port-window).
+  on the route's extraction and delays the branches that lie outside it.
+  With that step the clocks check passed (55.9 ps at SS), and the top
+  failed sign-off's routing check alone, on a spacing and an end-of-line
+  marker between `u_tile6` and a net at its pin edge that the ECO's
+  repair step, which took only shorts, left. Hold was +4.46 ps, under
+  release 1.0's +5.1 ps, with 2,449 hold buffers. The repair step now
+  takes every marker against a tile, and the top's ECO hold margin is
+  6 ps; that ECO has not yet been signed off (run top-port-window).
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).

@@ -182,13 +182,16 @@ not yet been made.
 |         |          | views-clean).                                | one in section 8 of the Okavango-LSQ   |                      |         |
 |         |          |                                              | integration notes.                     |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| C1      | high     | Sign-off's clocks check wants registers on   | Each branch is delayed until its       | run top-port-window  | open    |
-|         |          | port paths within 5% of the period (58.8 ps) | earliest register is at most 46.8 ps   | (tree stage); top    |         |
-|         |          | of the mean at every corner. The branch sat  | ahead at SS, and repeaters on its long | sign-off             |         |
-|         |          | 49.3 ps (FF) and 101.4 ps (SS) ahead of it,  | wires keep the FF advance (22.6 ps)    |                      |         |
-|         |          | and on the routed top the check failed:      | near the SS one (36.3 ps), section     |                      |         |
-|         |          | 123.9 ps at SS, 545 of 1,466 port registers  | 10.6. The registers are not listed as  |                      |         |
-|         |          | outside the window (run top-port-window).    | clocked apart, since the budgets count |                      |         |
+| C1      | high     | Sign-off's clocks check wants registers on   | Each branch is delayed until its       | run top-port-window  | done    |
+|         |          | port paths within 5% of the period (58.8 ps) | earliest register is at most 46.8 ps   | (second sign-off:    |         |
+|         |          | of the mean at every corner. The branch sat  | ahead at SS, with repeaters on its     | 55.9 ps at SS, 0     |         |
+|         |          | 49.3 ps (FF) and 101.4 ps (SS) ahead of it,  | long wires (section 10.6). The routed  | registers over)      |         |
+|         |          | and on the routed top the check failed:      | branch read 17 ps further ahead than   |                      |         |
+|         |          | 123.9 ps at SS, 545 of 1,466 port registers  | that estimate (63.0 ps), so the ECO    |                      |         |
+|         |          | outside the window (run top-port-window).    | measures the window on the route's     |                      |         |
+|         |          |                                              | extraction and delays a branch outside |                      |         |
+|         |          |                                              | it. The registers are not listed as    |                      |         |
+|         |          |                                              | clocked apart, since the budgets count |                      |         |
 |         |          |                                              | from the mean.                         |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C2      | high     | Hold is closed at FF, but the branch moves   | Hold is repaired at SS and FF alike in | run top-port-clock   | done    |
@@ -215,9 +218,11 @@ not yet been made.
 |         |          | 400 ps of logic at c = -100 ps misses by     | SS has room for twice its advance at   | the tree stage)      |         |
 |         |          | 64.5 ps.                                     | FF and 20 ps more (section 10.6).      |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| C6      | medium   | Output hold needs c >= about -10 ps for d of | Stated as such. An output register     | top sign-off         | planned |
-|         |          | 20 ps, and output registers are allowed 30   | early by more is padded by hold repair |                      |         |
-|         |          | ps either side of the mean.                  | (section 10.6).                        |                      |         |
+| C6      | medium   | Output hold needs c >= about -10 ps for d of | Stated as such. An output register     | run top-port-window  | done    |
+|         |          | 20 ps, and output registers are allowed 30   | early by more is padded by hold repair | (second sign-off:    |         |
+|         |          | ps either side of the mean.                  | (section 10.6). On the routed top the  | output hold +60.5 ps |         |
+|         |          |                                              | output registers sit on the main tree, | at FF)               |         |
+|         |          |                                              | up to 31 ps behind the mean at SS.     |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C7      | low      | The -50 ps target holds only for a bounded   | The lead is stated with this build's   | run top-port-clock   | done    |
 |         |          | tile lead, and the lead is bounded only from | value (12.3 ps at SS). The ECO's       |                      |         |

@@ -220,9 +220,9 @@ not yet been made.
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C6      | medium   | Output hold needs c >= about -10 ps for d of | Stated as such. An output register     | run top-port-window  | done    |
 |         |          | 20 ps, and output registers are allowed 30   | early by more is padded by hold repair | (second sign-off:    |         |
-|         |          | ps either side of the mean.                  | (section 10.6). On the routed top the  | output hold +60.5 ps |         |
+|         |          | ps either side of the mean.                  | (section 10.6). At the tree stage the  | output hold +60.5 ps |         |
 |         |          |                                              | output registers sit on the main tree, | at FF)               |         |
-|         |          |                                              | up to 31 ps behind the mean at SS.     |                      |         |
+|         |          |                                              | up to 32 ps behind the mean at SS.     |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C7      | low      | The -50 ps target holds only for a bounded   | The lead is stated with this build's   | run top-port-clock   | done    |
 |         |          | tile lead, and the lead is bounded only from | value (12.3 ps at SS). The ECO's       |                      |         |

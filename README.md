@@ -140,17 +140,18 @@ Known weaknesses, not yet mended:
   pin, so paths out of the tiles read 5 to 10 ps worse flat than on the
   views. The top's ECO keeps a 14 ps margin on them instead of a view
   that agrees (run top-eco-flat-margin).
-- The hand-off now has an early timing model beside each late one, for
-  hold on the earliest clock-to-output, and `make views-check` fails on a
-  model more than 2 ps optimistic at any port. Both were run on the tile
-  alone (run views-hold-model). The top's early models have not been
-  written, so hold at the block's outputs rests on the late model, up to
-  36.0 ps (SS) and 18.6 ps (FF) optimistic at `dc_store_valid` (run
-  views-clean; 34.6 and 18.1 ps on the build of run top-ir-closure). The
-  top's late model also reads setup through the tile pins up to 18.3 ps
-  optimistic at `scan_in`, where the check will fail. The models' clock
-  insertion arcs are defined otherwise than the pin latencies of the
-  *Okavango-LSQ integration notes*, as their section 8 states.
+- The hand-off has an early timing model beside each late one, for hold
+  on the earliest clock-to-output, and `make views-check` fails on a
+  model more than 2 ps optimistic at any port. On the tile the models
+  pass (run views-hold-model). On the top of run top-port-window's second
+  sign-off they fail on 10 scan port checks in the functional mode:
+  `scan_out[0..3]` setup up to 8.4 ps (SS) optimistic and `scan_in[1]`,
+  `scan_in[3]` hold 2.4 ps. Every other port is within 0.3 ps of flat
+  timing, and hold at `dc_store_valid` (36.0 ps optimistic on the
+  latest-only model) is within it too (run views-top-early). The cause is
+  the ideal edge at the tile's pins in the tile's views. The models'
+  clock insertion arcs are defined otherwise than the pin latencies of
+  the *Okavango-LSQ integration notes*, as their section 8 states.
 - The handed-off SDC of release 1.0 reads func setup at SS 1.46 ps under
   sign-off's figure on the same files (+0.39 against +1.85 ps, run
   views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
@@ -175,7 +176,9 @@ Open work:
 1. The top with the port register branch inside sign-off's window
    through route, ECO and sign-off, with the clocks check, the census of
    the routed top, the virus power and flat timing in both modes.
-2. The top's early models written and read back by `make views-check`.
+2. The tile's views written with the clock slew that the top delivers
+   to its pins, so that the top's models pass `make views-check` at the
+   scan ports.
 3. One `make signoff` from a clean checkout (at its pinned 12 threads),
    the integration notes recomputed on it, and release 1.1 named by its
    commit. The last clean rebuild took 22,965 s.

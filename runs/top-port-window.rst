@@ -211,8 +211,69 @@ kept, which the statement of work asks release 1.1 not to give away: the
 ECO closed hold at 5.0 ps on its estimate (its margin) and its route read
 0.5 ps worse. The top's ECO margin is now 6 ps.
 
-Not yet run
------------
+Sign-off of the rebuilt top, both changes
+-----------------------------------------
 
-The ECO with both changes, and the sign-off of its top, were running when
-this record was written.
+The ECO with the repair step for every marker against a tile and a 6 ps
+hold margin (commit 8f45419's flow), in the same build folder from its
+route: the same window step (3 delay buffers), 736 hold buffers added
+(623 misses on input paths), setup -43.9 ps before the swaps and +5.9 ps
+after 36; no marker against a tile in the ECO's route, so the repair step
+routed nothing. The final stage read setup +5.9 ps at SS, hold +6.0 ps at
+FF, 2,508 hold buffers and 0 router markers.
+
+``signoff run signoff/lsq_top.toml --record -j 11`` (750 s)::
+
+    SIGNOFF PASS lsq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    pass port_skew/func/SS/clk: 0.055882 ns (at most 0.0588), u_search.g_load_pins[1].addr[1]$_DFFE_PP_/CLK at 0.5518, mean 0.6076; 0 of 1466 port registers over
+    pass port_skew/func/FF/clk: 0.034713 ns (at most 0.0588), u_search.g_load_pins[1].addr[37]$_DFFE_PP_/CLK at 0.3406, mean 0.3753; 0 of 1466 port registers over
+    pass setup/func/SS: 0.007429 ns (at least 0), dc_miss_start to u_control.u_resize.status_miss_count[6]$_SDFFE_PN0P_/D
+    pass hold/func/FF: 0.005987 ns (at least 0), u_search.fwd_data[117]$_DFF_P_/QN to u_search.fwd_data[112]$_DFF_P_/SI
+    pass output_hold/func/FF: 0.060477 ns (at least 0), u_control.disp_alloc_index[22]$_SDFF_PN0_/QN to disp_alloc_index[22]
+    pass total: 109.3 mW on the run test=virus, mode func, corner TT
+    pass drop/VDD: 1.0094 % (at most 1.8), 7.07 mV at place11720 (90.612, 194.13)
+    pass drop/VSS: 1.0393 % (at most 1.8), 7.28 mV at input14582 (128.493, 1.08)
+
+The lock check was not applicable because this build's checkout has no
+specification lock beside it; it ran in the project's own checkout in
+earlier runs. The tile's run of the same build: ``SIGNOFF PASS
+lsq_tile: 27 passed`` (lock not applicable for the same reason), setup
++1.847 ps, hold +5.352 ps, 10.558 mW. ``make own-checks`` passed
+(floorplans, SLVT share, scan shift of every chain of both levels,
+four-state reset, bad inputs, and the IR sum: 9.72 mV, 1.389%, at
+``u_tile1`` VSS, 1.736% at 1.25 x virus power against 3%).
+
+Census of this routed top, by class, against main's routed top of run
+top-ir-closure:
+
+================================  =====  =======  ========  ==========  =====  ==========  ===========
+Routed top                        Total  scan_en  Scan hop  Input port  Other  Area (um2)  Spine cells
+================================  =====  =======  ========  ==========  =====  ==========  ===========
+main's tree (run top-ir-closure)  4,141  --       --        --          --     --          25,189
+branch in the window              2,508  3        279       2,063       163    182.8       23,625
+================================  =====  =======  ========  ==========  =====  ==========  ===========
+
+Run top-ir-closure was not counted by class; its figures are the final
+summary's. The spine's placed cells, 23,625 against 15,678 synthesized,
+are 1,564 fewer than main's. The virus power at TT is 109.3 mW, 84.5 mW
+of it in the tiles (their views) and 24.9 mW in the spine, against
+109.7 mW and 25.3 mW on main's routed top. Against the statement of
+work's aim of at most 1,000 hold buffers, the top holds 2,508: the
+window caps the branch's advance at about 30 ps at FF, the ECO's input
+margins follow the tiles' 20 ps lead at SS (25.7 ps FF, 44.1 ps SS), and
+the window step's delays added about 380 hold buffers on input paths.
+
+The south pin band is still the top's largest drop, 7.28 mV on VSS at
+(128.49, 1.08) um under an input buffer, against 7.60 mV on main; the
+input paths there still carry most of the hold buffers. It was not
+treated in this run.
+
+What this build is not
+----------------------
+
+It is not one clean ``make signoff``: the top was rebuilt from its tree
+stage in the folder of a clean run that was stopped, with the flow
+changed three times between its ECO runs, and the tile's sign-off ran
+before the top's feed points were regenerated (they came out equal to
+the committed ones). Flat timing and the hand-off views of this build
+are given below as they were run.

@@ -10,94 +10,79 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Routed top of run top-ir-closure (commit e5cde5e): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
+![Routed top of run top-port-window (commit 8f45419's flow): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-**Main does not rebuild to a pass.** A clean `make signoff` of commit
-f585dfa was stopped in the top's ECO once sign-off's clocks check,
-run on its routed top, failed on the port register branch (run
-top-port-window); main's branch has been changed and is not yet signed
-off. Before that, `make signoff NUM_CORES=12` on a
-fresh clone of commit 9aa5bff, with build/ and HOME empty, ended after
-22,965 s with `make signoff: FAIL in signoff_top verdict_top`. The tile
-passed (`SIGNOFF PASS lsq_tile: 28 passed`, setup +1.847 ps, hold
-+5.352 ps). The top failed one check, electrical:
-`fail slew/func/SS: 1 pins over; worst output15085/A 0.3223 ns (at most
-0.32)`, the output buffer of `fwd_data[151]`, and the same in shift. Its
-setup was +3.07 ps and hold +6.93 ps, with 4,093 hold buffers, and every
-own check and flat timing passed. The ECO splits a net only where its own
-read, on the route stage's extraction, is over the limit, so a net that
-sign-off's fresh extraction reads 2.3 ps higher fails. The ECO now keeps a
-stated slew margin under the limit (`ECO_SLEW_MARGIN`), and `make signoff`
-runs every stage at 12 threads whatever `NUM_CORES` says. Neither has
-been through a clean `make signoff` yet.
+**Main's flow signs off at both levels, but not yet from one clean
+`make signoff`.** Main's top clock tree puts the input port registers on
+a branch of their own inside sign-off's port skew window, and the ECO
+measures that window on the routed extraction (specification, top clock
+tree; run top-port-window). On that flow (commit 8f45419) the top passed
+sign-off, with the tile of the same build:
 
-The figures below come from run top-ir-closure (commit e5cde5e), which
-passed at both levels but reused the tile's stages and the top's stages
-through detailed route from an earlier build made at 8 threads. It is not
-what a checkout rebuilds.
+- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks (the lock check does not
+  apply in a checkout without the specification lock beside it). Setup
+  +1.847 ps at SS, hold +5.352 ps, 10.558 mW at TT. The tile is unchanged
+  since release 1.0's flow.
+- **Top (`lsq_top`): SIGNOFF PASS**, 28 checks. Setup +7.4 ps at SS,
+  hold +6.0 ps at FF, port registers within 55.9 ps of the mean at SS
+  (58.8 ps allowed), 2,508 hold buffers against main's former 4,141,
+  23,625 spine cells placed against 25,189, virus power 109.3 mW at TT
+  (24.9 mW in the spine), IR drop 1.039% against its 1.8% share.
+- **Own checks pass** (`make own-checks`): floorplans, SLVT share, scan
+  shift through every chain of both levels, four-state reset, the IR sum
+  (1.389% at u_tile1 VSS, 1.736% at 1.25 x virus power, against 3%) and
+  the bad-input case of each check.
+- **Flat timing**: func at SS passes (setup +5.8 ps, +17.2 ps out of the
+  tiles); the other modes and corners are in run top-port-window.
+- **Views** (run views-top-early): the top's early and late models are
+  within 0.3 ps of flat timing at every functional port, and `make
+  views-check` fails on 10 scan port checks (up to 8.4 ps), from the
+  ideal edge at the tile's pins in the tile's views.
 
-- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.85 ps at SS,
-  hold +6.0 ps at FF (+5.35 ps at SS), 56 hold buffers, 0 router
-  markers, IR drop 0.500% against its 0.6% share. It has one more M6
-  supply pair at the north end of the core, and a fanout tree for each
-  valid port.
-- **Top (`lsq_top`): SIGNOFF PASS**, 29 checks. Setup +3.7 ps at SS, hold
-  +6.4 ps at FF, 4,141 hold buffers, IR drop 1.085% against its 1.8%
-  share. It has one more M5 pair at each end of the spine's rows. Its ECO
-  ends with a step that routes again, on widened guides, any net that
-  shorts a tile. That step cleared the one short that the ECO's route
-  left at `u_tile1`'s pin edge.
-- **Own checks pass**: floorplan and outline, channels, pin sides, SLVT
-  share, scan shift through every chain of both levels, four-state reset,
-  the combined IR sum, and the bad-input case of each check.
-- **Flat timing passes** in func and shift at SS and FF. Setup is +3.7 ps
-  at SS and hold +5.8 ps at FF. The top's ECO now keeps 16 ps of hold at
-  FF on input paths. That covers, on this build, the tiles' clock lead,
-  which flat timing takes into its port reference.
-- **IR maps** of every tile instance at its own sites (`make ir-maps`):
-  the worst combined sum is 1.390% at u_tile1 VSS, 1.737% at 1.25 x. The
-  maps before (`runs/ir_top_1.0.png`, `runs/ir_tiles_1.0.png`) and after
-  (`runs/ir_top.png`, `runs/ir_tiles.png`) use the same scales.
-- **Release bars and views on this build**: `signoff run --release`
-  gave SIGNOFF PASS on the tile (28 checks) and the top (30 checks), with
-  every recorded figure matching. `make views` and `make views-check`
-  wrote and read back all 11 hand-off views (run top-ir-closure).
+That build is not a clean `make signoff`: a clean run of commit f585dfa
+was stopped in its ECO once sign-off's clocks check failed its port
+register branch (123.9 ps at SS), and the top was rebuilt from its tree
+stage in that run's folder, with the ECO changed three times between
+runs. It is therefore not named release 1.1. Before it, a clean
+`make signoff NUM_CORES=12` of commit 9aa5bff ended after 22,965 s with
+the top's electrical check failed on one slew pin (322.3 ps against
+320), which the ECO's slew margin (`ECO_SLEW_MARGIN`) now covers; the
+top above passes electrical with 309.9 ps at worst.
 
 **Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the named
 release.** Its `make signoff` from a clean checkout passed at both levels
 in 7,009 s (run clean-signoff-pass), and `signoff run --release` passed
 on both levels (run release-1.0). The integration notes
 (doc/integration.rst) give that build's pin latencies, port slacks and
-supply figures. They were not computed again on the build above, which
-is therefore not named a release.
+supply figures. They were not computed again on the builds after it.
 
 The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
-| Target | Specification | Measured (run top-ir-closure unless named) | Status |
+| Target | Specification | Measured (run top-port-window unless named) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +3.7 ps; flat +3.7 ps (+18.8 ps out of the tiles, +167.4 ps into them) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS); top +6.4 ps (+25.7 ps at SS); flat +5.8 ps at FF, +21.1 ps at SS | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +7.4 ps; flat +5.8 ps (+17.2 ps out of the tiles, +177.9 ps into them) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat +15.8 ps at SS, FF in run top-port-window | met |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps; top +403.0 ps at SS; flat +403.0 ps setup at SS, +5.8 ps hold at FF | met |
+| Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps (run top-ir-closure); top +398.4 ps at SS, hold +6.0 ps at FF; flat in run top-port-window | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
 | Forward latency | at most 4 cycles | 4 cycles | met |
-| SLVT share | at most 25% of cells | tile 2.2%, spine 1.4%, block 2.1% of 210,997 routed cells | met |
+| SLVT share | at most 25% of cells | tile 2.2%, spine 0.8%, block 2.0% of 209,441 routed cells | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.19% synthesized, 70.5% of the core routed | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,227 routed (56 hold buffers) | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 25,189 routed (4,141 hold buffers) | synthesized count within the ceiling |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 23,625 routed (2,508 hold buffers; 25,189 and 4,141 on main's former tree, run top-ir-closure) | synthesized count within the ceiling |
 | Top outline | goal on die area | 150.444 x 430.38 um, 64,748 um2 | goals check passes |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 top pins and 0 of 994 tile pins off their edge | met |
-| Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile, and on the top 0 after its repair step (the final summary's count of 1 is the ECO route's, before that step) | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.085% (7.60 mV); combined sum 1.390% at u_tile1 VSS, 1.737% at 1.25 x | met |
-| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.7 mW (84.5 mW in the tiles, 25.3 mW in the spine); 137.2 mW at 1.25 x | measured |
+| Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile and the top | met |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.039% (7.28 mV, south pin band); combined sum 1.389% at u_tile1 VSS, 1.736% at 1.25 x | met |
+| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.3 mW (84.5 mW in the tiles, 24.9 mW in the spine); 136.7 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
-| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both in `make signoff` (run top-ir-closure); release 1.0 also in one clean `make signoff` from synthesis (run clean-signoff-pass) | met |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both levels (run top-port-window), not from one clean `make signoff`; release 1.0 in one clean `make signoff` from synthesis (run clean-signoff-pass) | met on a resumed build |
 
 Known weaknesses, not yet mended:
 
@@ -105,34 +90,20 @@ Known weaknesses, not yet mended:
   route (-10.1 ps at global route, -42.5 ps on the routed SPEF), so the
   threshold swaps of the ECO carry much of the top's setup closure (50
   swaps in run clean-signoff-pass).
-- The top carries 4,141 hold buffers (4,192 in release 1.0). On this
-  build's clock tree stage, 3,718 of its 3,889 sat on input port paths
-  (`make census`, run top-port-clock), because the budgets' reference is
-  timed on its early clock and a port register on its late one. The
-  clock tree stage now puts the input port registers on a branch of
-  their own. The first branch, 49.3 ps ahead of the mean at FF and
-  101.4 ps at SS, left 991 hold buffers at the tree stage, but failed
-  sign-off's clocks check on the routed top: it holds every register on a
-  port path within 5% of the period (58.8 ps) of the mean at each
-  corner, and the earliest sat 123.9 ps ahead at SS (run
-  top-port-window). Main's branch is now delayed until its earliest
-  register is at most 46.8 ps ahead at SS, with repeaters on its long
-  wires so that the FF advance stays near the SS one (22.6 and 36.3 ps).
-  Its tree stage holds 1,747 hold buffers (1,388 on input paths) with
-  setup +0.4 ps at SS. Inside the window the aim of at most 1,000 is
-  missed. Rebuilt on that tree, the top failed sign-off on the clocks
-  check alone: the routed branch read 17 ps further ahead at SS than the
-  tree stage's estimate (63.0 ps against 58.8, 259 registers), while
-  setup (+6.1 ps), hold (+5.0 ps), drc, lvs and the rest passed, with
-  2,066 hold buffers on the routed top. The ECO now measures the window
-  on the route's extraction and delays the branches that lie outside it.
-  With that step the clocks check passed (55.9 ps at SS), and the top
-  failed sign-off's routing check alone, on a spacing and an end-of-line
-  marker between `u_tile6` and a net at its pin edge that the ECO's
-  repair step, which took only shorts, left. Hold was +4.46 ps, under
-  release 1.0's +5.1 ps, with 2,449 hold buffers. The repair step now
-  takes every marker against a tile, and the top's ECO hold margin is
-  6 ps; that ECO has not yet been signed off (run top-port-window).
+- Hold buffers on the top: 2,508 on the signed-off top of run
+  top-port-window, against 4,141 on main's former tree and 4,192 in
+  release 1.0; 2,063 of them still sit on input port paths. The
+  statement of work aims at 1,000 or fewer. The budgets' reference is
+  timed on its early clock and a port register on its late one, which
+  costs 37.5 ps at FF for a register at the mean. A branch 49.3 ps ahead
+  at FF left 991 at the tree stage, but sign-off holds every register on
+  a port path within 58.8 ps of the mean at each corner, and the branch
+  then sat 123.9 ps ahead at SS. Inside that window the branch leads by
+  about 22 ps at FF. The ECO's input hold margins follow the tiles' lead
+  over the spine, about 20 ps at SS on this tree (25.7 ps and 44.1 ps
+  margins), and the ECO's window step, which delays three branches by one
+  buffer each, cost about 380 more. Each attempt is in runs
+  top-port-clock and top-port-window.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -156,35 +127,37 @@ Known weaknesses, not yet mended:
   sign-off's figure on the same files (+0.39 against +1.85 ps, run
   views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
   The cause has not been traced.
-- IR hot spots (run top-ir-closure). Spots S1 (the spine's edges) and T1
-  (the tile's north rows) are cleared. The top's worst drop is now on
-  VSS in the south pin band (7.60 mV at (129.06, 1.62) um), among the
-  input buffers and the input ports' hold buffers. It lies 47.6 um from
-  the nearest bump, and nothing has been done about it. The tile's
+- IR hot spots. Spots S1 (the spine's edges) and T1 (the tile's north
+  rows) are cleared (run top-ir-closure). The top's worst drop is on VSS
+  in the south pin band, 7.28 mV at (128.49, 1.08) um under an input
+  buffer on the top of run top-port-window (7.60 mV at (129.06, 1.62) um
+  on main's former tree), among the input buffers and the input ports'
+  hold buffers, about 47 um from the nearest bump. The spine's middle
+  reads 7.07 mV on VDD. No strap has been added for it. The tile's
   worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
   275 uW nearby. So the clock buffers over the entry registers, the risk
   the specification names, were not spread.
-- The top's final summary now counts router markers in the report of
-  the last route step, and the top's ECO takes its input hold margins
-  from the tiles' clock lead and register count, with a 6 ps allowance,
-  in place of the fixed 16 and 17 ps. Neither has yet run on a top.
+- The flow's top clock tree and ECO changes of run top-port-window have
+  each run on a top, but not together from synthesis in one clean
+  `make signoff`.
 - `make signoff` adds the tile's one run of record to the top's drop at
   each instance; the sum over each instance's own run is `make ir-maps`.
 
 Open work:
 
-1. The top with the port register branch inside sign-off's window
-   through route, ECO and sign-off, with the clocks check, the census of
-   the routed top, the virus power and flat timing in both modes.
+1. One `make signoff` from a clean checkout (at its pinned 12 threads),
+   with `make views`, `make ir-maps` and `signoff run --release` on its
+   build, the integration notes recomputed on it, and release 1.1 named
+   by its commit. The top's part of a clean run took about 2 hours on
+   this machine in run top-port-window.
 2. The tile's views written with the clock slew that the top delivers
    to its pins, so that the top's models pass `make views-check` at the
    scan ports.
-3. One `make signoff` from a clean checkout (at its pinned 12 threads),
-   the integration notes recomputed on it, and release 1.1 named by its
-   commit. The last clean rebuild took 22,965 s.
-4. The top's south pin band drop (7.60 mV VSS), measured again on the
-   new tree. The limit holds (combined 1.737% at 1.25 times virus power,
-   against 3%).
+3. The top's south pin band drop (7.28 mV VSS): straps and vias there,
+   with both levels signed off after the change. The limit holds
+   (combined 1.736% at 1.25 times virus power, against 3%).
+4. Fewer hold buffers on the top's input paths inside the port skew
+   window.
 
 ## Documents
 

@@ -24,21 +24,34 @@ FLAT_THREADS ?= 4
 # the misses. The feed points are generated again from the final databases,
 # so that the drop is judged on the grid that was built. Only SIGNOFF PASS
 # counts, and OPEN and PARTIAL exit 0, so each verdict is read from its report.
+#
+# The tile's sign-off runs beside the top's back end, on the committed feed
+# points of the tile, at 3 threads beside the top's 12. Its feed points
+# come from where the top's stacks land on it, so once the top is built
+# they are generated again and must equal the ones that the tile's run
+# read; a tile run on other feed points is a miss. The own checks and the
+# four flat timing sessions run side by side at the end.
 verdict = $(RELEASE_PY) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' $(1)/report.json
 MISSES  := $(SIGNOFF_OUT)/make_signoff_misses.txt
+TILE_SOURCES_READ := $(SIGNOFF_OUT)/lsq_tile.sources.read.toml
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(MISSES)
 	$(MAKE) LEVEL=lsq_tile gds NUM_CORES=$(SIGNOFF_THREADS) || echo tile_gds >> $(MISSES)
-	$(MAKE) LEVEL=lsq_top gds NUM_CORES=$(SIGNOFF_THREADS) || echo top_gds >> $(MISSES)
+	cp signoff/lsq_tile.sources.toml $(TILE_SOURCES_READ)
+	( $(SIGNOFF_CMD) run signoff/lsq_tile.toml $(SIGNOFF_ARGS) -j 3 --out $(SIGNOFF_OUT)/lsq_tile \
+	    > $(SIGNOFF_OUT)/lsq_tile.log 2>&1 || echo signoff_tile >> $(MISSES) ) & \
+	( $(MAKE) LEVEL=lsq_top gds NUM_CORES=$(SIGNOFF_THREADS) || echo top_gds >> $(MISSES) ); \
+	wait; tail -n 3 $(SIGNOFF_OUT)/lsq_tile.log || true
+	$(call verdict,$(SIGNOFF_OUT)/lsq_tile) || echo verdict_tile >> $(MISSES)
 	$(RELEASE_PY) scripts/power_sources.py --top build/lsq_top/6_final.odb --tile build/lsq_tile/6_final.odb \
 	  || echo power_sources >> $(MISSES)
-	$(SIGNOFF_CMD) run signoff/lsq_tile.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_tile || echo signoff_tile >> $(MISSES)
-	$(call verdict,$(SIGNOFF_OUT)/lsq_tile) || echo verdict_tile >> $(MISSES)
+	cmp signoff/lsq_tile.sources.toml $(TILE_SOURCES_READ) || echo tile_feed_points >> $(MISSES)
 	$(SIGNOFF_CMD) run signoff/lsq_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lsq_top || echo signoff_top >> $(MISSES)
 	$(call verdict,$(SIGNOFF_OUT)/lsq_top) || echo verdict_top >> $(MISSES)
-	$(MAKE) --no-print-directory own-checks || echo own_checks >> $(MISSES)
-	$(MAKE) --no-print-directory flat-timing || echo flat_timing >> $(MISSES)
+	( $(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own_checks.log 2>&1 || echo own_checks >> $(MISSES) ) & \
+	( $(MAKE) --no-print-directory flat-timing FLAT_PARALLEL=1 || echo flat_timing >> $(MISSES) ); \
+	wait; cat $(SIGNOFF_OUT)/own_checks.log || true
 	@if [ -s $(MISSES) ]; then echo "make signoff: FAIL in $$(tr '\n' ' ' < $(MISSES))"; exit 1; fi
 	@echo "make signoff: SIGNOFF PASS at both levels and every own check passed"
 
@@ -82,19 +95,34 @@ flat-timing-placed: FLAT_TOP_SPEF := none
 flat-timing-placed: FLAT_TILE_SPEF := none
 flat-timing-placed: FLAT_CLOCK_TREE := 0
 
+# FLAT_PARALLEL=1 runs the four sessions side by side, each at
+# FLAT_THREADS, and prints them in the same order once all have ended
+FLAT_PARALLEL ?= 0
+
 flat-timing flat-timing-placed:
 	@mkdir -p $(FLAT_OUT); failed=0; \
+	run_one() { \
+	  local mode=$$1 corner=$$2; \
+	  FLAT_MODE=$$1 FLAT_CORNER=$$2 FLAT_TOP=$(FLAT_TOP) FLAT_TILE=$(FLAT_TILE) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_REPORT=$$3.rpt \
+	    $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$3.log 2>&1; \
+	  echo $$? > $$3.status; \
+	}; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    name=$(FLAT_OUT)/$(FLAT_KIND)_$${mode}_$$corner; \
+	    rm -f $$name.status; \
+	    if [ "$(FLAT_PARALLEL)" = 1 ]; then run_one $$mode $$corner $$name & else run_one $$mode $$corner $$name; fi; \
+	  done; \
+	done; \
+	wait; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    name=$(FLAT_OUT)/$(FLAT_KIND)_$${mode}_$$corner; \
 	    echo "---- flat timing, $(FLAT_KIND) netlists, $$mode at $$corner"; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(FLAT_TOP) FLAT_TILE=$(FLAT_TILE) \
-	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
-	    FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_REPORT=$$name.rpt \
-	      $(STA) -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$name.log 2>&1; \
-	    status=$$?; \
 	    grep -E "^flat_timing|^(setup|hold)_" $$name.log; \
-	    [ $$status -eq 0 ] || failed=1; \
+	    [ "$$(cat $$name.status 2>/dev/null)" = 0 ] || { echo "flat timing: $$name ended with status $$(cat $$name.status 2>/dev/null || echo none)"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed

@@ -268,6 +268,25 @@ The south pin band is still the top's largest drop, 7.28 mV on VSS at
 input paths there still carry most of the hold buffers. It was not
 treated in this run.
 
+Flat timing of this build (``make flat-timing``, the four sessions one
+after the other) failed in func at FF::
+
+    flat_timing: PASS func at SS, setup and hold at least 0.0 ps
+    flat_timing: FAIL func at FF misses hold -5.5 ps (at least 0.0 ps)
+
+The misses are input paths into registers of the main tree
+(``disp_store[2]`` to ``u_control.tile_alloc_bank[8]``, ``rob_flush`` to
+``u_control.u_load_queue.tail_offset_q[1]``, -5.5, -5.2 and -3.9 ps; 26.2
+ps in all). Flat timing takes its port reference from the mean over every
+register, the tiles' included, 15.4 ps ahead of the views' reference at
+FF, and the ECO keeps 25.7 ps of hold on input paths for that. But the
+ECO took each endpoint's worst hold path alone, and for these registers
+that path starts at a register and needs only the level's margin, so the
+port path behind it kept about 6 ps on the views and read under 0 flat.
+The ECO now queries the paths from the input ports on their own as well,
+and pads each endpoint for the larger need, up the path of the miss that
+set it.
+
 What this build is not
 ----------------------
 

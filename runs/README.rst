@@ -83,7 +83,7 @@ top-port-window              cts          +0.4       0          +8.9 FF   --    
 top-port-window (signoff)    signoff      +6.1       0          +5.0 FF   0         0      top FAIL clocks 63.0 ps SS; 2,066 hold buffers
 top-port-window (2nd)        signoff      +7.4       0          +4.5 FF   0         2      top FAIL routing, clocks 55.9 ps; 2,449 hold buffers
 views-top-early              views        +5.9       0          +4.5 FF   --        --     top models: 10 scan port misses, others 0.3 ps
-top-port-window (3rd)        signoff      +7.4       0          +6.0 FF   0         0      top PASS, 2,508 hold buffers, 109.3 mW
+top-port-window (3rd)        signoff      +7.4       0          +6.0 FF   0         0      top PASS; flat hold -5.5 ps FF; 2,508 hold bufs
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -269,23 +269,31 @@ input paths there still carry most of the hold buffers. It was not
 treated in this run.
 
 Flat timing of this build (``make flat-timing``, the four sessions one
-after the other) failed in func at FF::
+after the other) failed at FF in both modes::
 
     flat_timing: PASS func at SS, setup and hold at least 0.0 ps
     flat_timing: FAIL func at FF misses hold -5.5 ps (at least 0.0 ps)
+    flat_timing: PASS shift at SS, setup and hold at least 0.0 ps
+    flat_timing: FAIL shift at FF misses hold -5.5 ps (at least 0.0 ps)
 
 The misses are input paths into registers of the main tree
 (``disp_store[2]`` to ``u_control.tile_alloc_bank[8]``, ``rob_flush`` to
 ``u_control.u_load_queue.tail_offset_q[1]``, -5.5, -5.2 and -3.9 ps; 26.2
-ps in all). Flat timing takes its port reference from the mean over every
-register, the tiles' included, 15.4 ps ahead of the views' reference at
-FF, and the ECO keeps 25.7 ps of hold on input paths for that. But the
-ECO took each endpoint's worst hold path alone, and for these registers
-that path starts at a register and needs only the level's margin, so the
-port path behind it kept about 6 ps on the views and read under 0 flat.
-The ECO now queries the paths from the input ports on their own as well,
-and pads each endpoint for the larger need, up the path of the miss that
-set it.
+ps in all). Flat timing takes its port reference from the register
+nearest the mean over every register, the tiles' included: here a
+register of ``u_tile3`` whose early clock arrives at 334.8 ps at FF. The
+ECO estimated that mean 15.4 ps ahead of the spine's mean and 13.8 ps
+ahead of the views' reference register at FF, and kept 25.7 ps of hold on
+input paths (6 ps margin, 13.8 ps, 6 ps allowance). Flat timing shows that
+this fell at least 5.5 ps short on these paths.
+
+A first reading of the misses was that the ECO took only each
+endpoint's worst hold path, which for these registers starts at a
+register. An ECO that also queried the paths from the input ports found
+the same 492 hold pins and added the same 736 buffers, so that was not
+the cause, and the change was taken out again. The estimate of the flat
+reference, or the allowance on it, is what has to change; neither was
+changed in this run.
 
 What this build is not
 ----------------------

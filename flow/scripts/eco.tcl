@@ -409,23 +409,12 @@ if {[llength [get_pins -quiet u_tile*/clk]]} {
     append input_line [format "  fast %.1f ps  slow %.1f ps (no tiles)" $margin $margin]
 }
 puts $input_line
-# The worst hold path of an endpoint can start at a register while a path
-# from an input port to it, with more slack, still needs the input margin:
-# on the top of run top-port-window flat timing read such paths 5.5 ps
-# under 0 at FF. Paths from the input ports are therefore queried on their
-# own as well, and an endpoint takes the larger of the two needs.
 set failing {}
-set failing_from {}
 set input_pins 0
-set port_starts [all_inputs -no_clocks]
 foreach scene {fast slow} {
     set scene_margin [expr {max($margin, [dict get $input_margin $scene])}]
-    set paths [find_timing_paths -path_delay min -scenes $scene -slack_max $scene_margin \
-                   -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    lappend paths {*}[find_timing_paths -path_delay min -scenes $scene -from $port_starts \
-                          -slack_max [dict get $input_margin $scene] \
-                          -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    foreach path $paths {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $scene_margin \
+                      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set pin [get_property $path endpoint]
         if {[get_property $pin is_port]} {
             continue
@@ -447,7 +436,6 @@ foreach scene {fast slow} {
         set name [get_full_name $pin]
         if {![dict exists $failing $name] || [dict get $failing $name] > $slack} {
             dict set failing $name $slack
-            dict set failing_from $name [get_property $path startpoint]
         }
     }
 }
@@ -462,10 +450,9 @@ set added 0
 set skipped {}
 set moved_up 0
 
-# The pins of the worst hold path to a pin from the start of the miss
-proc hold_path_pins {pin from} {
+proc hold_path_pins {pin} {
     sta::redirect_string_begin
-    report_checks -path_delay min -from $from -to $pin -fields {input_pins} -format full -digits 3
+    report_checks -path_delay min -to $pin -fields {input_pins} -format full -digits 3
     set text [sta::redirect_string_end]
     set names {}
     foreach {match name} [regexp -all -inline -line {^\s+\S+\s+\S+\s+[\^v] (\S+/\S+) \(\S+\)$} $text] {
@@ -493,7 +480,7 @@ foreach name [dict keys $failing] {
     set target $pin
     if {[kept_net $pin]} {
         set target ""
-        foreach candidate [hold_path_pins $pin [dict get $failing_from $name]] {
+        foreach candidate [hold_path_pins $pin] {
             set candidate_pin [get_pins -quiet $candidate]
             if {[llength $candidate_pin] && [get_property $candidate_pin direction] eq "input"
                 && ![kept_net $candidate_pin]} {
@@ -513,7 +500,7 @@ foreach name [dict keys $failing] {
     }
     if {$setup < 4 * $count * $step} {
         set target ""
-        foreach candidate [hold_path_pins $pin [dict get $failing_from $name]] {
+        foreach candidate [hold_path_pins $pin] {
             set candidate_pin [get_pins -quiet $candidate]
             if {![llength $candidate_pin] || $candidate eq $name
                 || [get_property $candidate_pin direction] ne "input"} {

@@ -34,12 +34,13 @@ sign-off, with the tile of the same build:
   shift through every chain of both levels, four-state reset, the IR sum
   (1.389% at u_tile1 VSS, 1.736% at 1.25 x virus power, against 3%) and
   the bad-input case of each check.
-- **Flat timing fails** in func at FF: hold -5.5 ps on input paths into
-  registers of the main tree, whose worst hold path in the ECO started at
-  a register, so they kept the level's 6 ps rather than the input margin
-  that flat timing's port reference needs. func at SS passes (setup
-  +5.8 ps, +17.2 ps out of the tiles). The ECO now queries input paths on
-  their own; that ECO is not yet signed off (run top-port-window).
+- **Flat timing fails** in func and shift at FF: hold -5.5 ps on input paths into
+  registers of the main tree. Flat timing's port reference, the register
+  nearest the mean over every register of the block, lies further ahead
+  than the ECO's estimate of it, so the ECO's input margin (25.7 ps at
+  FF) fell at least 5.5 ps short there. func and shift at SS pass (func
+  setup +5.8 ps, +17.2 ps out of the tiles). Not yet mended (run
+  top-port-window).
 - **Views** (run views-top-early): the top's early and late models are
   within 0.3 ps of flat timing at every functional port, and `make
   views-check` fails on 10 scan port checks (up to 8.4 ps), from the
@@ -68,7 +69,7 @@ made it; the records under `runs/` give the commit and the command.
 | Target | Specification | Measured (run top-port-window unless named) | Status |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +7.4 ps; flat +5.8 ps (+17.2 ps out of the tiles, +177.9 ps into them) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat -5.5 ps at FF (input paths), +15.8 ps at SS | not met flat at FF |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat -5.5 ps at FF in func and shift (input paths), +15.8 ps at SS | not met flat at FF |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps (run top-ir-closure); top +398.4 ps at SS, hold +6.0 ps at FF; flat in run top-port-window | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
@@ -160,7 +161,9 @@ Open work:
 3. The top's south pin band drop (7.28 mV VSS): straps and vias there,
    with both levels signed off after the change. The limit holds
    (combined 1.736% at 1.25 times virus power, against 3%).
-4. Fewer hold buffers on the top's input paths inside the port skew
+4. The ECO's estimate of flat timing's port reference, so that input
+   paths keep their hold flat at FF (run top-port-window).
+5. Fewer hold buffers on the top's input paths inside the port skew
    window.
 
 ## Documents

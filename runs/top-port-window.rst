@@ -295,6 +295,25 @@ the cause, and the change was taken out again. The estimate of the flat
 reference, or the allowance on it, is what has to change; neither was
 changed in this run.
 
+IR maps of this build (``make -j8 ir-maps IR_THREADS=1``, eight tile
+runs of 754 to 774 s, all exit 0): the worst combined sum is 9.72 mV at
+``u_tile1`` VSS, 1.389%, 1.736% at 1.25 x virus power against 3%. The
+top's map, ``runs/ir_top.png`` (full scale 7.5 mV), replaces that of run
+top-ir-closure. From ``build/ir/hot_spots.txt``, cells within 5.4 um of
+each spot::
+
+    map      net     x_um    y_um  drop_mV bump_um stack_um       clock        gate        flop       logic  worst cell
+    top      VDD    90.18  193.86    7.066   24.06     2.50   4    24uW   0     0uW   2     3uW  81   275uW  place11720 (BUFx5_ASAP7_75t_L)
+    top      VSS   127.98    1.62    7.275   46.50     3.94   2     6uW   0     0uW   0     0uW  93   140uW  input14582 (BUFx2_ASAP7_75t_L)
+    top      VSS   149.58    1.62    6.038   59.07     6.86   0     0uW   0     0uW   0     0uW  48    26uW  hold16659 (BUFx2_ASAP7_75t_L)
+
+The south pin band spot is still the top's largest, 7.28 mV against 7.60
+mV on main's former tree. Its cause is the distance to the bumps (46.5
+um, and 59.1 um at the die's corner) under the input buffers and the
+input ports' hold buffers, with 140 uW of logic and 6 uW of clock cells
+within 5.4 um; the clock cells are not the cause. Straps were not added
+in this run.
+
 What this build is not
 ----------------------
 

@@ -82,7 +82,7 @@ made it; the records under `runs/` give the commit and the command.
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 top pins and 0 of 994 tile pins off their edge | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile and the top | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.039% (7.28 mV, south pin band); combined sum 1.389% at u_tile1 VSS, 1.736% at 1.25 x | met |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.039% (7.28 mV, south pin band); combined sum 1.389% at u_tile1 VSS, 1.736% at 1.25 x (`make ir-maps` on the same build) | met |
 | Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.3 mW (84.5 mW in the tiles, 24.9 mW in the spine); 136.7 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
@@ -138,7 +138,9 @@ Known weaknesses, not yet mended:
   buffer on the top of run top-port-window (7.60 mV at (129.06, 1.62) um
   on main's former tree), among the input buffers and the input ports'
   hold buffers, about 47 um from the nearest bump. The spine's middle
-  reads 7.07 mV on VDD. No strap has been added for it. The tile's
+  reads 7.07 mV on VDD. The spot's cause is its distance from the bumps
+  (46.5 um), under 140 uW of logic and 6 uW of clock cells; no strap has
+  been added for it. The map `runs/ir_top.png` is of that build. The tile's
   worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
   275 uW nearby. So the clock buffers over the entry registers, the risk
   the specification names, were not spread.

@@ -314,6 +314,29 @@ input ports' hold buffers, with 140 uW of logic and 6 uW of clock cells
 within 5.4 um; the clock cells are not the cause. Straps were not added
 in this run.
 
+``make signoff`` with the parallel steps
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was then run in the same build
+folder with commit 3bfc140's flow, whose ECO is that of the build above.
+The ECO stages of both levels ran again (the tile's stamp predated the
+ECO's changes, and the top's had been cleared by the ECO change that was
+taken out), the tile's sign-off ran beside the top's ECO, and both ECOs
+wrote the same databases as before (``final: inputs unchanged, kept`` at
+both levels). 3,610 s in all::
+
+    SIGNOFF PASS lsq_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lsq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    flat_timing: PASS func at SS, setup and hold at least 0.0 ps
+    flat_timing: FAIL func at FF misses hold -5.5 ps (at least 0.0 ps)
+    flat_timing: PASS shift at SS, setup and hold at least 0.0 ps
+    flat_timing: FAIL shift at FF misses hold -5.5 ps (at least 0.0 ps)
+    make signoff: FAIL in flat_timing
+
+The tile's feed points generated from the built top equalled the
+committed ones that its run had read, and every own check passed. The
+``--record`` rows equal those committed from the top's run above.
+
 What this build is not
 ----------------------
 

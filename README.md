@@ -46,7 +46,11 @@ sign-off, with the tile of the same build:
   views-check` fails on 10 scan port checks (up to 8.4 ps), from the
   ideal edge at the tile's pins in the tile's views.
 
-That build is not a clean `make signoff`: a clean run of commit f585dfa
+`make signoff` on that build folder (commit 3bfc140's flow, its ECO
+stages run again) ended `make signoff: FAIL in flat_timing` after
+3,610 s, with both levels' SIGNOFF PASS and every own check passing; it
+now runs the tile's sign-off beside the top's back end. That build is
+not a clean `make signoff`: a clean run of commit f585dfa
 was stopped in its ECO once sign-off's clocks check failed its port
 register branch (123.9 ps at SS), and the top was rebuilt from its tree
 stage in that run's folder, with the ECO changed three times between

@@ -201,7 +201,7 @@ Other targets:
 | `make LEVEL=lsq_tile gds`, `make LEVEL=lsq_top gds` | One level on to its clock tree (cts), global route (groute), detailed route (route), final database, extraction and GDS (final) |
 | `make LEVEL=lsq_tile views` | LEF, netlist, SS/TT/FF Liberty and SPEF of the routed tile for the top, one corner a session, with slew and load limits at the tile's pins |
 | `make LEVEL=lsq_tile early-views` | Early SS/TT/FF Liberty of a level beside its views, with the earliest clock-to-output arcs, for hold at the level above (also run by `abstract`) |
-| `make signoff` | Both levels from a clean checkout to GDS at 12 threads, whatever `NUM_CORES` says, `signoff run` on the tile and the top, the own checks and flat timing; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Both levels from a clean checkout to GDS at 12 threads, whatever `NUM_CORES` says, `signoff run` on the tile (at 3 threads, beside the top's back end, on the committed feed points, which must equal those generated from the built top) and on the top, then the own checks beside flat timing's four sessions; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | The block's hand-off views in `build/views`: the top's GDS with the tiles merged in, its LEF, late and early SS/TT/FF Liberty and plain SDC of both modes, and the netlist and SPEF of both levels from the top's sign-off run |
 | `make views-check` | Each hand-off view read back: the LEF into OpenROAD against the database, the GDS into KLayout against the tile's own GDS, the SDC into OpenSTA, and the late and early Liberty models against flat timing of the netlists and SPEF at SS and FF, failing where a model is more than 2 ps optimistic; `VIEWS_LEVEL=lsq_tile` checks the tile's models |
 | `make ir-maps` | The tile's IR run once for each instance at its own stack sites, the combined sum of each instance against 2.4%, and the drop maps `runs/ir_top.png` and `runs/ir_tiles.png` with their hot spots; reads the top's sign-off run in `build/signoff/lsq_top` (`make -j3 IR_THREADS=1 ir-maps` runs three at once) |

@@ -637,6 +637,19 @@ with its sign, by which that mean lies ahead of the views' reference, from
 the tiles' clock lead and register count, and adds it to its input hold
 margin where it is ahead, with an allowance of 6 ps.
 
+The queue tail and allocation registers take several input ports each
+(dispatch, flush valid and flush index), and their D pins have little
+setup room, so the ECO pads their misses up the path, where the setup
+allows. One pad delays only the branch of the path that was read. On the
+top of run top-port-window the flush index branch was padded while the
+flush valid path stayed at 11.2 ps at FF, 14.5 ps under its margin, and
+flat timing missed hold there by 5.5 ps. The ECO therefore reads each
+endpoint's worst path from an input port apart from its worst path
+overall, and repairs hold in rounds, timing again after each, until a
+round adds nothing (at most eight). On that top six rounds left no pin
+under its margin, and every input path met hold in flat timing (run
+top-eco-rounds).
+
 In ``shift`` the same tree runs at 10 ns. Sign-off holds ``scan_en`` by
 case analysis in both modes, so its tree is not timed there. The flow frees
 it during repair, and builds it as a buffered tree ahead of repair (a leaf

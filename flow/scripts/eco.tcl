@@ -409,37 +409,51 @@ if {[llength [get_pins -quiet u_tile*/clk]]} {
     append input_line [format "  fast %.1f ps  slow %.1f ps (no tiles)" $margin $margin]
 }
 puts $input_line
-set failing {}
-set input_pins 0
-foreach scene {fast slow} {
-    set scene_margin [expr {max($margin, [dict get $input_margin $scene])}]
-    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $scene_margin \
-                      -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set required $margin
-        if {[get_property [get_property $path startpoint] is_port]} {
-            set required [dict get $input_margin $scene]
-        }
-        set slack [get_property $path slack]
-        if {$slack >= $required} {
-            continue
-        }
-        if {$required != $margin} {
-            incr input_pins
-        }
-        # Kept as the slack against the level margin that needs as many
-        # buffers as this miss
-        set slack [expr {$slack - ($required - $margin)}]
-        set name [get_full_name $pin]
-        if {![dict exists $failing $name] || [dict get $failing $name] > $slack} {
-            dict set failing $name $slack
+# Hold misses of one round: {pin {slack startpoint}}, the slack counted
+# against the level margin that needs as many buffers as the miss. Each
+# endpoint's worst path is read, and apart from it the worst path from an
+# input port, whose margin is larger: a register path that keeps the level
+# margin would otherwise hide an input path under its own.
+proc hold_misses {margin input_margin} {
+    set misses {}
+    set inputs [all_inputs -no_clocks]
+    foreach scene {fast slow} {
+        set scene_margin [expr {max($margin, [dict get $input_margin $scene])}]
+        # A query frees the paths of the one before it, so each query's
+        # paths are read before the next
+        foreach from {all inputs} {
+            set options [list -path_delay min -scenes $scene -group_path_count 10000 \
+                             -endpoint_path_count 1 -unique_paths_to_endpoint]
+            if {$from eq "all"} {
+                lappend options -slack_max $scene_margin
+            } else {
+                lappend options -from $inputs -slack_max [dict get $input_margin $scene]
+            }
+            foreach path [find_timing_paths {*}$options] {
+                set pin [get_property $path endpoint]
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set start [get_property $path startpoint]
+                set required $margin
+                if {[get_property $start is_port]} {
+                    set required [dict get $input_margin $scene]
+                }
+                set slack [get_property $path slack]
+                if {$slack >= $required} {
+                    continue
+                }
+                set slack [expr {$slack - ($required - $margin)}]
+                set name [get_full_name $pin]
+                if {![dict exists $misses $name] || [lindex [dict get $misses $name] 0] > $slack} {
+                    dict set misses $name [list $slack [get_full_name $start]]
+                }
+            }
         }
     }
+    return $misses
 }
-puts "eco: $input_pins of the hold misses are on paths from input ports"
+
 # A register pin whose own setup is too short for that takes its buffers
 # further up its worst hold path instead, at the first cell input from the
 # start that keeps the setup: the top's flush inputs reach the queue tail
@@ -450,9 +464,14 @@ set added 0
 set skipped {}
 set moved_up 0
 
-proc hold_path_pins {pin} {
+# Input pins of a pin's worst hold path from a startpoint, from the start
+proc hold_path_pins {pin start} {
+    set from [get_pins -quiet $start]
+    if {![llength $from]} {
+        set from [get_ports $start]
+    }
     sta::redirect_string_begin
-    report_checks -path_delay min -to $pin -fields {input_pins} -format full -digits 3
+    report_checks -path_delay min -from $from -to $pin -fields {input_pins} -format full -digits 3
     set text [sta::redirect_string_end]
     set names {}
     foreach {match name} [regexp -all -inline -line {^\s+\S+\s+\S+\s+[\^v] (\S+/\S+) \(\S+\)$} $text] {
@@ -470,71 +489,110 @@ proc kept_net {pin} {
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
     return [expr {$net ne "NULL" && [$net isDoNotTouch]}]
 }
-set upstream {}
 
-foreach name [dict keys $failing] {
-    set slack [dict get $failing $name]
-    set count [expr {int(ceil(($margin - $slack) / $step))}]
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    set target $pin
-    if {[kept_net $pin]} {
-        set target ""
-        foreach candidate [hold_path_pins $pin] {
-            set candidate_pin [get_pins -quiet $candidate]
-            if {[llength $candidate_pin] && [get_property $candidate_pin direction] eq "input"
-                && ![kept_net $candidate_pin]} {
-                set target $candidate_pin
-                break
-            }
-        }
-        if {$target eq ""} {
-            error "eco: hold of $name misses by [format %.1f $slack] ps behind a kept net, with no pin ahead of it to pad"
-        }
-        set key [get_full_name $target]
-        if {![dict exists $upstream $key] || [dict get $upstream $key] < $count} {
-            dict set upstream $key $count
-        }
-        puts "eco: hold of $name behind a kept net, to be padded at $key"
-        continue
+# The repair runs in rounds. A miss padded up its path delays only the
+# branch of the path that was read: on the top of run top-port-window the
+# queue tail registers were padded on the flush index inputs, while their
+# path from the flush valid input stayed 14.5 ps under its margin, and
+# flat timing missed hold there by 5.5 ps. Each round times the design
+# again and pads what is still under its margin, until a round adds
+# nothing. There three rounds left 5 pins under their margin, each of them
+# met by a new startpoint in every round (the dispatch and flush inputs
+# that converge on the queue tails and the allocation bank), so the rounds
+# stop at eight.
+set rounds 8
+set first_misses -1
+set input_pins 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set failing [hold_misses $margin $input_margin]
+    set round_inputs 0
+    set rounds_run $round
+    if {$first_misses < 0} {
+        set first_misses [dict size $failing]
     }
-    if {$setup < 4 * $count * $step} {
-        set target ""
-        foreach candidate [hold_path_pins $pin] {
-            set candidate_pin [get_pins -quiet $candidate]
-            if {![llength $candidate_pin] || $candidate eq $name
-                || [get_property $candidate_pin direction] ne "input"} {
-                continue
-            }
-            set candidate_setup [get_property $candidate_pin slack_max]
-            if {$candidate_setup ne "INF" && $candidate_setup >= 4 * $count * $step} {
-                set target $candidate_pin
-                break
-            }
+    set skipped {}
+    set upstream {}
+    set round_added 0
+    dict for {name miss} $failing {
+        lassign $miss slack start
+        if {[llength [get_ports -quiet $start]]} {
+            incr round_inputs
         }
-        if {$target eq ""} {
-            lappend skipped "$name hold [format %.1f $slack] ps setup [format %.1f $setup] ps"
+        set count [expr {int(ceil(($margin - $slack) / $step))}]
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        set target $pin
+        if {[kept_net $pin]} {
+            set target ""
+            foreach candidate [hold_path_pins $pin $start] {
+                set candidate_pin [get_pins -quiet $candidate]
+                if {[llength $candidate_pin] && [get_property $candidate_pin direction] eq "input"
+                    && ![kept_net $candidate_pin]} {
+                    set target $candidate_pin
+                    break
+                }
+            }
+            if {$target eq ""} {
+                error "eco: hold of $name misses by [format %.1f $slack] ps behind a kept net, with no pin ahead of it to pad"
+            }
+            set key [get_full_name $target]
+            if {![dict exists $upstream $key] || [dict get $upstream $key] < $count} {
+                dict set upstream $key $count
+            }
+            puts "eco: hold of $name behind a kept net, to be padded at $key"
             continue
         }
-        puts "eco: hold of $name padded at [get_full_name $target]"
-        incr moved_up
+        if {$setup < 4 * $count * $step} {
+            set target ""
+            foreach candidate [hold_path_pins $pin $start] {
+                set candidate_pin [get_pins -quiet $candidate]
+                if {![llength $candidate_pin] || $candidate eq $name
+                    || [get_property $candidate_pin direction] ne "input"} {
+                    continue
+                }
+                set candidate_setup [get_property $candidate_pin slack_max]
+                if {$candidate_setup ne "INF" && $candidate_setup >= 4 * $count * $step} {
+                    set target $candidate_pin
+                    break
+                }
+            }
+            if {$target eq ""} {
+                lappend skipped "$name hold [format %.1f $slack] ps setup [format %.1f $setup] ps"
+                continue
+            }
+            puts "eco: hold of $name from $start padded at [get_full_name $target]"
+            incr moved_up
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
+                -load_pins $target -buffer_name eco_hold
+            incr round_added
+        }
     }
-    for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
-            -load_pins $target -buffer_name eco_hold
-        incr added
+    dict for {key count} $upstream {
+        set target [get_pins $key]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
+                -load_pins $target -buffer_name eco_hold
+            incr round_added
+        }
+        puts "eco: $count buffers at $key, ahead of a kept net"
+    }
+    if {$round == 1} {
+        set input_pins $round_inputs
+    }
+    incr added $round_added
+    puts "eco: round $round, [dict size $failing] hold pins under their margin ($round_inputs from input ports), $round_added buffers added, [llength $skipped] left for setup"
+    if {$round_added == 0} {
+        break
     }
 }
-dict for {key count} $upstream {
-    set target [get_pins $key]
-    for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $hold_cell -net [get_full_name [get_nets -of_objects $target]] \
-            -load_pins $target -buffer_name eco_hold
-        incr added
-    }
-    puts "eco: $count buffers at $key, ahead of a kept net"
+set last_misses [dict size $failing]
+if {$round_added > 0} {
+    # The last round added buffers that no later round has timed
+    set last_misses [dict size [hold_misses $margin $input_margin]]
 }
-puts "eco: [dict size $failing] hold pins under $margin ps, $added buffers added ($moved_up pins padded up their path), [llength $skipped] left for setup"
+puts "eco: $first_misses hold pins under $margin ps ($input_pins on paths from input ports), $added buffers added in $rounds_run rounds ($moved_up pins padded up their path), $last_misses left under their margin, [llength $skipped] left for setup"
 foreach line $skipped {
     puts "eco: left $line"
 }
@@ -671,7 +729,8 @@ puts $report $input_line
 puts $report [format "%-22s %d (%d split)" slew_nets [dict size $slew_nets] $slew_buffers]
 puts $report [format "%-22s %d (%d buffers)" setup_split_nets $split_nets $split_buffers]
 puts $report [format "%-22s %d" slower_leaves [llength $leaf_swaps]]
-puts $report [format "%-22s %d under %.0f ps" hold_pins [dict size $failing] $margin]
+puts $report [format "%-22s %d under %.0f ps" hold_pins $first_misses $margin]
+puts $report [format "%-22s %d in %d rounds, %d left under their margin" hold_rounds $added $rounds_run $last_misses]
 puts $report [format "%-22s %d" eco_hold_buffers $added]
 puts $report [format "%-22s %d" padded_up_path $moved_up]
 puts $report [format "%-22s %d" left_for_setup [llength $skipped]]

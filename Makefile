@@ -93,6 +93,9 @@ OPENROAD_RUN := stdbuf -oL -eL $(OPENROAD) -exit -no_init -no_splash -threads $(
 # Views are written on a fixed thread count, so that a level above built
 # with another count finds them current
 VIEWS_RUN    := stdbuf -oL -eL $(OPENROAD) -exit -no_init -no_splash -threads 4
+# A level with tiles writes its timing views from its netlists timed flat,
+# in sta (flow/scripts/flat_model.tcl)
+VIEWS_STA    := stdbuf -oL -eL sta -exit -no_init -no_splash -threads 4
 export LEVEL BUILD
 
 # ---- Kit -------------------------------------------------------------------
@@ -312,14 +315,19 @@ gds: final
 # abstract rebuilds the tile first.
 VIEW_FILES   := $(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL).v \
                 $(foreach corner,SS TT FF,$(BUILD)/views/$(LEVEL)_$(corner).lib $(BUILD)/views/$(LEVEL)_$(corner).spef)
+# What the flat sessions of a level with tiles read besides its own views
+FLAT_VIEW_INPUTS := flow/scripts/flat_open.tcl flow/scripts/flat_model.tcl $(TILE_NETLIST) \
+                $(foreach corner,SS TT FF,$(TILE_BUILD)/views/lsq_tile_$(corner).spef)
 
 views:
 	@$(STAGE) --name $(LEVEL)/views --stamp $(BUILD)/views.stamp \
 	  --log $(BUILD)/logs/views.log \
-	  --inputs $(BUILD)/6_final.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/abstract.tcl \
+	  --inputs $(BUILD)/6_final.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/abstract.tcl flow/scripts/view_lib.tcl \
+	           $(if $(TILE_VIEWS),$(FLAT_VIEW_INPUTS)) \
 	  --outputs $(VIEW_FILES) --vars $(filter-out NUM_CORES,$(KIT_VARS)) --fail-on "[ERROR" \
 	  -- bash -c 'for corner in slow typical fast; do \
-	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/abstract.tcl || exit 1; done'
+	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/abstract.tcl || exit 1; \
+	       $(if $(TILE_VIEWS),VIEW_CORNER=$$corner $(VIEWS_STA) flow/scripts/flat_model.tcl || exit 1;) done'
 	@cat $(BUILD)/reports/views_SS.txt $(BUILD)/reports/views_TT.txt $(BUILD)/reports/views_FF.txt
 
 # Earliest-arc models beside the views, in files of their own, so that the
@@ -330,10 +338,10 @@ early-views:
 	@$(STAGE) --name $(LEVEL)/early-views --stamp $(BUILD)/views_early.stamp \
 	  --log $(BUILD)/logs/views_early.log \
 	  --inputs $(BUILD)/6_final.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/early_model.tcl $(VIEW_FILES) \
-	           $(TILE_VIEWS) $(if $(TILE_VIEWS),$(foreach corner,SS TT FF,$(TILE_BUILD)/views/lsq_tile_$(corner)_early.lib)) \
+	           $(if $(TILE_VIEWS),$(FLAT_VIEW_INPUTS)) \
 	  --outputs $(EARLY_FILES) --vars $(filter-out NUM_CORES,$(KIT_VARS)) --fail-on "[ERROR" \
 	  -- bash -c 'for corner in slow typical fast; do \
-	       VIEW_CORNER=$$corner $(VIEWS_RUN) flow/scripts/early_model.tcl || exit 1; done'
+	       VIEW_CORNER=$$corner $(if $(TILE_VIEWS),$(VIEWS_STA),$(VIEWS_RUN)) flow/scripts/early_model.tcl || exit 1; done'
 	@cat $(BUILD)/reports/views_SS_early.txt $(BUILD)/reports/views_TT_early.txt $(BUILD)/reports/views_FF_early.txt
 
 abstract: final

@@ -173,17 +173,19 @@ not yet been made.
 |         |          | top-signoff and flat-timing).                | rebuild). The routed ECO's threshold   |                      |         |
 |         |          |                                              | swaps close what extraction adds.      |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
-| P6      | high     | The block's timing model holds the latest    | An early model beside each late one,   | make views-check,    | open    |
+| P6      | high     | The block's timing model holds the latest    | An early model beside each late one,   | make views-check,    | done    |
 |         |          | clock-to-output of each arc, so hold at its  | with the earliest clock-to-output      | runs views-hold-     |         |
 |         |          | outputs read up to 36.0 ps (SS) and 18.6 ps  | arcs, read with read_liberty -min. The | model (tile) and     |         |
-|         |          | (FF) optimistic against flat timing, and its | read-back fails on any port more than  | views-top-early      |         |
-|         |          | clock insertion arcs disagree with the       | 2 ps optimistic. The insertion arcs'   | (top)                |         |
-|         |          | integration notes' pin latencies (run views- | definition is set against the notes'   |                      |         |
-|         |          | clean).                                      | one in section 8 of the Okavango-LSQ   |                      |         |
-|         |          |                                              | integration notes. On the top, 10 scan |                      |         |
-|         |          |                                              | port checks still fail (up to 8.4 ps   |                      |         |
-|         |          |                                              | at scan_out setup), from the ideal     |                      |         |
-|         |          |                                              | edge at the tile's pins in its views.  |                      |         |
+|         |          | (FF) optimistic against flat timing, and its | read-back fails on any port more than  | views-top-flat       |         |
+|         |          | clock insertion arcs disagree with the       | 2 ps optimistic. The top's models are  | (top: 1,914 checks   |         |
+|         |          | integration notes' pin latencies (run views- | written from its netlist and the       | a corner, at most    |         |
+|         |          | clean).                                      | tile's, timed flat, so no tile pin     | +0.3 ps)             |         |
+|         |          |                                              | takes an ideal edge (10 scan port      |                      |         |
+|         |          |                                              | checks failed on the tiles' views, up  |                      |         |
+|         |          |                                              | to 8.4 ps), and their insertion arcs   |                      |         |
+|         |          |                                              | count every register, as section 8 of  |                      |         |
+|         |          |                                              | the Okavango-LSQ integration notes     |                      |         |
+|         |          |                                              | sets against section 3.2.              |                      |         |
 +---------+----------+----------------------------------------------+----------------------------------------+----------------------+---------+
 | C1      | high     | Sign-off's clocks check wants registers on   | Each branch is delayed until its       | run top-port-window  | done    |
 |         |          | port paths within 5% of the period (58.8 ps) | earliest register is at most 46.8 ps   | (second sign-off:    |         |

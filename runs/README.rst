@@ -85,6 +85,7 @@ top-port-window (2nd)        signoff      +7.4       0          +4.5 FF   0     
 views-top-early              views        +5.9       0          +4.5 FF   --        --     top models: 10 scan port misses, others 0.3 ps
 top-port-window (3rd)        signoff      +7.4       0          +6.0 FF   0         0      top PASS; flat hold -5.5 ps FF; 2,508 hold bufs
 top-eco-rounds               signoff      +4.7       0          +6.0 FF   0         0      top PASS; flat inputs met, -0.6 ps out of tiles
+views-top-flat               views        --         --         --        --        --     top models flat: views-check liberty +0.3 ps
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -31,8 +31,14 @@ write_spef $views/${design}_$kit_corner.spef
 read_spef $views/${design}_$kit_corner.spef
 
 # ---- Views -----------------------------------------------------------------
+# A level with tiles sees each tile through the tile's own views here, which
+# take an ideal edge at every tile pin; its timing view is written from the
+# netlists timed flat instead (flat_model.tcl), after this session.
+set flat_view [info exists ::env(TILE_LEF)]
 set liberty $views/${design}_$kit_corner.lib
-write_timing_model -library_name ${design}_$kit_corner -cell_name $design $liberty
+if {!$flat_view} {
+    write_timing_model -library_name ${design}_$kit_corner -cell_name $design $liberty
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog $views/$design.v
@@ -81,54 +87,12 @@ foreach port [get_ports *] {
 }
 
 # ---- Limits into the view ---------------------------------------------------
-set handle [open $liberty]
-set lines [split [read $handle] \n]
-close $handle
-set edited {}
-set pin ""
-set written 0
-foreach line $lines {
-    lappend edited $line
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
-        set pin $name
-    } elseif {$pin ne "" && [regexp {^(\s*)capacitance : } $line -> indent]} {
-        if {[dict exists $port_limits $pin]} {
-            dict for {attribute value} [dict get $port_limits $pin] {
-                lappend edited [format "%s%s : %.4f;" $indent $attribute $value]
-            }
-            incr written
-        }
-        set pin ""
-    }
+source flow/scripts/view_lib.tcl
+if {$flat_view} {
+    set handle [open $views/${design}_$kit_corner.limits w]
+    puts $handle $port_limits
+    close $handle
+    exit
 }
-if {$written != [dict size $port_limits]} {
-    error "limits written on $written of [dict size $port_limits] pins of $liberty"
-}
-set text [join $edited \n]
-set handle [open $liberty w]
-puts -nonewline $handle $text
-close $handle
-
-# ---- Clock insertion of the view -------------------------------------------
-# The level above balances its tree against these arcs.
-set report [open $build/reports/views_$kit_corner.txt w]
-puts $report [format "%-26s %s" view [file tail $liberty]]
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set values {}
-    foreach {match body} [regexp -all -inline "timing_type : $kind;(.*?)\n *\}\n *\}" $text] {
-        foreach number [regexp -all -inline {[-0-9.]+(?:e-?[0-9]+)?} [lindex [regexp -inline {values\s*\(([^)]*)\)} $body] 1]] {
-            lappend values $number
-        }
-    }
-    if {![llength $values]} {
-        error "no $kind arc in $liberty"
-    }
-    puts $report [format "%-26s %.1f to %.1f ps" $kind [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-foreach {attribute unit} {max_transition ps max_capacitance fF} {
-    set values [lmap {match value} [regexp -all -inline "$attribute : (\\S+);" $text] {set value}]
-    puts $report [format "%-26s %.1f to %.1f %s on %d pins" $attribute \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $unit [llength $values]]
-}
-close $report
-puts [exec cat $build/reports/views_$kit_corner.txt]
+add_port_limits $liberty $port_limits
+report_view $liberty $build/reports/views_$kit_corner.txt

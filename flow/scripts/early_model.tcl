@@ -6,30 +6,38 @@
 # late view with its clock-to-output and combinational tables moved down by
 # the gap between the latest and the earliest path, measured here as the
 # late view's writer times them.
+# sta takes its thread count from -threads, and has no set_thread_count
+if {[info commands set_thread_count] eq ""} {
+    proc set_thread_count {count} {}
+}
 source flow/scripts/open.tcl
 set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-read_libraries $corner
-
-# At a level with tiles, the min paths take the tiles' early views
-if {[info exists ::env(TILE_LEF)]} {
-    read_liberty -min [file rootname $::env(TILE_[string toupper $corner]_LIB)]_early.lib
-}
-open_design $build/6_final.odb
+set views $build/views
 
 # ---- Session of the late view ---------------------------------------------
-# As abstract.tcl: no port driver, the SDC's clock port driver skipped
-set ::env(TIMING_VIEW) 1
-set ::clock_tree_built 1
-rename set_driving_cell sdc_driving_cell
-proc set_driving_cell {args} {}
-read_constraints func
-rename set_driving_cell {}
-rename sdc_driving_cell set_driving_cell
-set_propagated_clock [all_clocks]
-
-set views $build/views
-read_spef $views/${design}_$kit_corner.spef
+# As abstract.tcl, or at a level with tiles as flat_model.tcl (in sta, the
+# netlists flat): no port driver, the SDC's clock port driver skipped
+set flat [info exists ::env(TILE_LEF)]
+if {$flat} {
+    source flow/scripts/flat_open.tcl
+    read_flat_level $kit_corner
+    read_view_constraints
+    set_load 0 [all_outputs]
+    read_flat_parasitics $kit_corner
+} else {
+    read_libraries $corner
+    open_design $build/6_final.odb
+    set ::env(TIMING_VIEW) 1
+    set ::clock_tree_built 1
+    rename set_driving_cell sdc_driving_cell
+    proc set_driving_cell {args} {}
+    read_constraints func
+    rename set_driving_cell {}
+    rename sdc_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+    read_spef $views/${design}_$kit_corner.spef
+}
 set late $views/${design}_$kit_corner.lib
 set early $views/${design}_${kit_corner}_early.lib
 
@@ -42,7 +50,11 @@ foreach side {early late} {
     set_timing_derate -$side -cell_delay 1.0
     set_timing_derate -$side -net_delay 1.0
 }
-set_load 0 [all_outputs]
+# (at a level with tiles the outputs lost their load before the parasitics
+# were read, which a later load would undo)
+if {!$flat} {
+    set_load 0 [all_outputs]
+}
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
@@ -307,7 +319,7 @@ foreach clock [all_clocks] {
     set registers {}
     set blocks {}
     foreach pin [all_registers -clock $name -clock_pins] {
-        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        if {!$flat && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             lappend blocks $pin
         } else {
             lappend registers $pin
@@ -325,9 +337,7 @@ foreach clock [all_clocks] {
             }
             set measured [expr {$measured / $scale}]
 
-            # With the tiles' early views the min paths see their lower clock
-            # pin loads, which the late view's writer did not read
-            if {abs($arc - $measured) > 0.1 && ($side eq "max" || ![info exists ::env(TILE_LEF)])} {
+            if {abs($arc - $measured) > 0.1} {
                 error "$port $kind $table reads $arc $unit, the clock pins $measured $unit"
             }
             lappend rows [list $name $kind $edge $arc $measured]

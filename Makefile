@@ -162,6 +162,8 @@ export TILE_NETLIST      := $(TILE_BUILD)/views/lsq_tile.v
 TILE_VIEWS   := $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB)
 # The tiles' clock arrival as the top's clock tree and ECO see it
 TILE_CLOCK   := flow/scripts/tile_clock.tcl $(TILE_NETLIST)
+# The tiles' early views, which the ECO times min paths on
+TILE_EARLY   := $(TILE_BUILD)/views/lsq_tile_SS_early.lib $(TILE_BUILD)/views/lsq_tile_FF_early.lib
 endif
 
 # ---- Stages ----------------------------------------------------------------
@@ -288,7 +290,7 @@ eco: route
 	@$(STAGE) --name $(LEVEL)/eco --stamp $(BUILD)/7_3_eco.stamp \
 	  --log $(BUILD)/logs/7_3_eco.log \
 	  --inputs $(BUILD)/7_2_route.odb $(CONSTRAINTS) $(COMMON_TCL) flow/scripts/hold.tcl \
-	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) $(ECO_REPAIR) $(TILE_CLOCK) \
+	           flow/scripts/extract.tcl flow/scripts/eco.tcl $(SWAP_SCRIPTS) $(ECO_REPAIR) $(TILE_CLOCK) $(TILE_EARLY) \
 	  --outputs $(BUILD)/7_2_route.spef $(BUILD)/7_3_eco.odb --vars $(ECO_VARS) --fail-on $(ECO_FAIL) \
 	  -- bash -c '$(OPENROAD_RUN) flow/scripts/extract.tcl && $(OPENROAD_RUN) flow/scripts/eco.tcl $(SWAP_STEP)$(REPAIR_STEP)'
 	@cat $(BUILD)/reports/eco_summary.txt $(if $(filter 1,$(ECO_SWAP)),$(BUILD)/reports/eco_swap.txt) \
@@ -363,7 +365,7 @@ handoff-sdc:
 DRY_RUN      := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 tile-views:
-	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) $(DRY_RUN) LEVEL=lsq_tile NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) views
+	env -i PATH="$$PATH" HOME="$$HOME" $(MAKE) $(DRY_RUN) LEVEL=lsq_tile NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) views early-views
 
 # An own openroad script with this level's settings
 run-script:

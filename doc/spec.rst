@@ -650,6 +650,14 @@ round adds nothing (at most eight). On that top six rounds left no pin
 under its margin, and every input path met hold in flat timing (run
 top-eco-rounds).
 
+The tiles' late views hold each output's latest clock-to-output delay,
+which is optimistic for hold, and flat timing of that top read two paths
+out of ``u_tile1`` 6.9 ps under the ECO's figure, at -0.6 ps at FF. The
+top's ECO and its threshold swaps therefore time min paths on the tiles'
+early views (``read_liberty -min``), whose tables lie 7.9 to 10.7 ps below
+the late ones at FF (run views-hold-model). Sign-off times the tiles on
+their late views.
+
 In ``shift`` the same tree runs at 10 ns. Sign-off holds ``scan_en`` by
 case analysis in both modes, so its tree is not timed there. The flow frees
 it during repair, and builds it as a buffered tree ahead of repair (a leaf

@@ -10,6 +10,16 @@
 # wires of every net whose cell changed.
 source flow/scripts/open.tcl
 read_libraries {slow fast}
+# At a level with tiles, min paths take the tiles' early views: the late
+# view holds each tile output's latest clock-to-output, and on the top of
+# run top-eco-rounds the ECO read the paths out of u_tile1 at +6.3 ps of
+# hold at FF that flat timing read at -0.6 ps. The early view's tables lie
+# 7.9 to 10.7 ps below the late ones at FF (run views-hold-model).
+if {[info exists ::env(TILE_LEF)]} {
+    foreach corner {slow fast} {
+        read_liberty -corner $corner -min [file rootname $::env(TILE_[string toupper $corner]_LIB)]_early.lib
+    }
+}
 open_design $build/7_3_eco.odb
 
 # ---- Extracted timing ------------------------------------------------------

@@ -474,7 +474,11 @@ set added 0
 set skipped {}
 set moved_up 0
 
-# Input pins of a pin's worst hold path from a startpoint, from the start
+# Input pins of a pin's worst hold path from a startpoint, from the start.
+# The report lists the launch clock's pins ahead of the startpoint, such as
+# a tile's clock pin ahead of its output: on the top of run top-eco-early
+# two misses out of the tiles were padded at u_tile1/clk and u_tile6/clk,
+# which delays a whole tile. Only the pins after the startpoint count.
 proc hold_path_pins {pin start} {
     set from [get_pins -quiet $start]
     if {![llength $from]} {
@@ -484,8 +488,16 @@ proc hold_path_pins {pin start} {
     report_checks -path_delay min -from $from -to $pin -fields {input_pins} -format full -digits 3
     set text [sta::redirect_string_end]
     set names {}
+    set after [expr {![string match */* $start]}]
     foreach {match name} [regexp -all -inline -line {^\s+\S+\s+\S+\s+[\^v] (\S+/\S+) \(\S+\)$} $text] {
-        lappend names $name
+        if {$after} {
+            lappend names $name
+        } elseif {[string map {\\ ""} $name] eq [string map {\\ ""} $start]} {
+            set after 1
+        }
+    }
+    if {!$after} {
+        error "eco: the hold path report to $pin does not name its startpoint $start"
     }
     return $names
 }

@@ -52,7 +52,11 @@ if {[catch {
     # libraries are read from copies without that condition, so that the
     # registers behind the gates are timed.
     set lib_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]/lib/NLDM
-    set mended_dir [file dirname $report_path]/liberty
+    # Each session writes its own copies: the four sessions of make
+    # flat-timing run side by side, and two sessions of one corner writing
+    # one file let a third read it half written ("unterminated string
+    # constant" in run top-eco-early).
+    set mended_dir [file rootname $report_path]_liberty
     file mkdir $mended_dir
     foreach vt {LVT SLVT RVT} {
         foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz} {

@@ -86,6 +86,7 @@ views-top-early              views        +5.9       0          +4.5 FF   --    
 top-port-window (3rd)        signoff      +7.4       0          +6.0 FF   0         0      top PASS; flat hold -5.5 ps FF; 2,508 hold bufs
 top-eco-rounds               signoff      +4.7       0          +6.0 FF   0         0      top PASS; flat inputs met, -0.6 ps out of tiles
 views-top-flat               views        --         --         --        --        --     top models flat: views-check liberty +0.3 ps
+top-eco-early                signoff      +6.5       0          +6.0 FF   0         0      top PASS; flat met in both modes, +3.1 ps FF
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

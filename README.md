@@ -14,51 +14,29 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-**Main's flow signs off at both levels, but flat timing misses hold at
-FF, and no clean `make signoff` has run it.** Main's top clock tree puts the input port registers on
-a branch of their own inside sign-off's port skew window, and the ECO
-measures that window on the routed extraction (specification, top clock
-tree; run top-port-window). On that flow (commit 8f45419) the top passed
-sign-off, with the tile of the same build:
+**Main's flow (commit d127a9c) passes sign-off at the top and flat timing
+in both modes on a resumed build; its clean `make signoff` has not yet
+finished.** Three changes since run top-port-window:
 
-- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks (the lock check does not
-  apply in a checkout without the specification lock beside it). Setup
-  +1.847 ps at SS, hold +5.352 ps, 10.558 mW at TT. The tile is unchanged
-  since release 1.0's flow.
-- **Top (`lsq_top`): SIGNOFF PASS**, 28 checks. Setup +7.4 ps at SS,
-  hold +6.0 ps at FF, port registers within 55.9 ps of the mean at SS
-  (58.8 ps allowed), 2,508 hold buffers against main's former 4,141,
-  23,625 spine cells placed against 25,189, virus power 109.3 mW at TT
-  (24.9 mW in the spine), IR drop 1.039% against its 1.8% share.
-- **Own checks pass** (`make own-checks`): floorplans, SLVT share, scan
-  shift through every chain of both levels, four-state reset, the IR sum
-  (1.389% at u_tile1 VSS, 1.736% at 1.25 x virus power, against 3%) and
-  the bad-input case of each check.
-- **Flat timing fails** in func and shift at FF: hold -5.5 ps on input paths into
-  registers of the main tree. Flat timing's port reference, the register
-  nearest the mean over every register of the block, lies further ahead
-  than the ECO's estimate of it, so the ECO's input margin (25.7 ps at
-  FF) fell at least 5.5 ps short there. func and shift at SS pass (func
-  setup +5.8 ps, +17.2 ps out of the tiles). Not yet mended (run
-  top-port-window).
-- **Views** (run views-top-early): the top's early and late models are
-  within 0.3 ps of flat timing at every functional port, and `make
-  views-check` fails on 10 scan port checks (up to 8.4 ps), from the
-  ideal edge at the tile's pins in the tile's views.
+- The top's ECO repairs hold in rounds, reading each endpoint's input path
+  apart, so a miss padded up one branch of its path is timed again (run
+  top-eco-rounds; it removed flat timing's -5.5 ps at FF on input paths).
+- The top's ECO and threshold swaps time min paths on the tiles' early
+  views, so paths out of the tiles keep their hold flat (run
+  top-eco-early). A fault found there, a pad at a tile's clock pin, is
+  mended: a pad goes only after the path's startpoint.
+- The top's timing models are written from its netlist and the tile's
+  timed flat, and `make views-check` passes its Liberty step on them (run
+  views-top-flat).
 
-`make signoff` on that build folder (commit 3bfc140's flow, its ECO
-stages run again) ended `make signoff: FAIL in flat_timing` after
-3,610 s, with both levels' SIGNOFF PASS and every own check passing; it
-now runs the tile's sign-off beside the top's back end. That build is
-not a clean `make signoff`: a clean run of commit f585dfa
-was stopped in its ECO once sign-off's clocks check failed its port
-register branch (123.9 ps at SS), and the top was rebuilt from its tree
-stage in that run's folder, with the ECO changed three times between
-runs. It is therefore not named release 1.1. Before it, a clean
-`make signoff NUM_CORES=12` of commit 9aa5bff ended after 22,965 s with
-the top's electrical check failed on one slew pin (322.3 ps against
-320), which the ECO's slew margin (`ECO_SLEW_MARGIN`) now covers; the
-top above passes electrical with 309.9 ps at worst.
+On run top-port-window's routed top, with its ECO run again on that flow
+(run top-eco-early): **lsq_top SIGNOFF PASS**, 29 checks, setup +6.5 ps at
+SS, hold +6.0 ps at FF, 2,612 hold buffers, 109.4 mW; own checks pass;
+**flat timing passes** in func and shift at SS and FF (hold +3.1 ps at FF,
+setup +5.8 ps at SS). The tile of that build (**SIGNOFF PASS**, setup
++1.847 ps, hold +5.352 ps) is unchanged by these changes; its ECO's
+rounds read the same 38 pins. That build is a resumed one, not a clean
+`make signoff`.
 
 **Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the named
 release.** Its `make signoff` from a clean checkout passed at both levels
@@ -73,7 +51,7 @@ made it; the records under `runs/` give the commit and the command.
 | Target | Specification | Measured (run top-port-window unless named) | Status |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +7.4 ps; flat +5.8 ps (+17.2 ps out of the tiles, +177.9 ps into them) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat -5.5 ps at FF in func and shift (input paths), +15.8 ps at SS | not met flat at FF |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat +3.1 ps at FF in func and shift, +19.3 ps at SS (run top-eco-early; -5.5 ps at FF in run top-port-window) | met on a resumed build |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
 | Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps (run top-ir-closure); top +398.4 ps at SS, hold +6.0 ps at FF; flat in run top-port-window | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
@@ -122,16 +100,13 @@ Known weaknesses, not yet mended:
   that agrees (run top-eco-flat-margin).
 - The hand-off has an early timing model beside each late one, for hold
   on the earliest clock-to-output, and `make views-check` fails on a
-  model more than 2 ps optimistic at any port. On the tile the models
-  pass (run views-hold-model). On the top of run top-port-window's second
-  sign-off they fail on 10 scan port checks in the functional mode:
-  `scan_out[0..3]` setup up to 8.4 ps (SS) optimistic and `scan_in[1]`,
-  `scan_in[3]` hold 2.4 ps. Every other port is within 0.3 ps of flat
-  timing, and hold at `dc_store_valid` (36.0 ps optimistic on the
-  latest-only model) is within it too (run views-top-early). The cause is
-  the ideal edge at the tile's pins in the tile's views. The models'
-  clock insertion arcs are defined otherwise than the pin latencies of
-  the *Okavango-LSQ integration notes*, as their section 8 states.
+  model more than 2 ps optimistic at any port. The top's models are now
+  written from the netlists timed flat: on run top-port-window's top they
+  are at most +0.3 ps optimistic at any port (run views-top-flat), where
+  the models written on the tiles' views failed 10 scan port checks by up
+  to 8.4 ps (run views-top-early). The models' clock insertion arcs count
+  every register; section 8 of the *Okavango-LSQ integration notes* sets
+  them against the pin latencies of its section 3.2.
 - The handed-off SDC of release 1.0 reads func setup at SS 1.46 ps under
   sign-off's figure on the same files (+0.39 against +1.85 ps, run
   views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
@@ -148,28 +123,22 @@ Known weaknesses, not yet mended:
   worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
   275 uW nearby. So the clock buffers over the entry registers, the risk
   the specification names, were not spread.
-- The flow's top clock tree and ECO changes of run top-port-window have
-  each run on a top, but not together from synthesis in one clean
-  `make signoff`.
+- The flow's top clock tree and ECO changes of runs top-port-window,
+  top-eco-rounds and top-eco-early have each run on a top, but not
+  together from synthesis in one clean `make signoff`.
 - `make signoff` adds the tile's one run of record to the top's drop at
   each instance; the sum over each instance's own run is `make ir-maps`.
 
 Open work:
 
-1. One `make signoff` from a clean checkout (at its pinned 12 threads),
-   with `make views`, `make ir-maps` and `signoff run --release` on its
-   build, the integration notes recomputed on it, and release 1.1 named
-   by its commit. The top's part of a clean run took about 2 hours on
-   this machine in run top-port-window.
-2. The tile's views written with the clock slew that the top delivers
-   to its pins, so that the top's models pass `make views-check` at the
-   scan ports.
-3. The top's south pin band drop (7.28 mV VSS): straps and vias there,
+1. One `make signoff` from a clean checkout of commit d127a9c (at its
+   pinned 12 threads), with `make views`, `make ir-maps` and `signoff
+   run --release` on its build, the integration notes recomputed on it,
+   and release 1.1 named by its commit.
+2. The top's south pin band drop (7.28 mV VSS): straps and vias there,
    with both levels signed off after the change. The limit holds
    (combined 1.736% at 1.25 times virus power, against 3%).
-4. The ECO's estimate of flat timing's port reference, so that input
-   paths keep their hold flat at FF (run top-port-window).
-5. Fewer hold buffers on the top's input paths inside the port skew
+3. Fewer hold buffers on the top's input paths inside the port skew
    window.
 
 ## Documents

@@ -10,36 +10,40 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Routed top of run top-port-window (commit 8f45419's flow): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
+![Routed top of release 1.1 (commit d127a9c, run release-1.1): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 
-**Main's flow (commit d127a9c) passes sign-off at the top and flat timing
-in both modes on a resumed build; its clean `make signoff` has not yet
-finished.** Three changes since run top-port-window:
+**Release 1.1 is commit d127a9c.** One `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` from a clean checkout of it, with `build/` and
+`HOME` empty, ended after 9,102 s with `make signoff: SIGNOFF PASS at both
+levels and every own check passed` (run release-1.1). The figures below
+come from that build unless a run is named. Later commits change records
+and documents only.
 
-- The top's ECO repairs hold in rounds, reading each endpoint's input path
-  apart, so a miss padded up one branch of its path is timed again (run
-  top-eco-rounds; it removed flat timing's -5.5 ps at FF on input paths).
-- The top's ECO and threshold swaps time min paths on the tiles' early
-  views, so paths out of the tiles keep their hold flat (run
-  top-eco-early). A fault found there, a pad at a tile's clock pin, is
-  mended: a pad goes only after the path's startpoint.
-- The top's timing models are written from its netlist and the tile's
-  timed flat, and `make views-check` passes its Liberty step on them (run
-  views-top-flat).
+- **Tile (`lsq_tile`): SIGNOFF PASS**, 26 checks (the lock check does not
+  apply in a checkout without the specification lock beside it, and the
+  record check had no earlier rows). Setup +1.847 ps at SS, hold +5.352 ps
+  at FF, 10.56 mW at TT.
+- **Top (`lsq_top`): SIGNOFF PASS**, 28 checks. Setup +3.766 ps at SS, hold
+  +6.006 ps at FF, port registers within 52.0 ps of the mean (58.8 ps
+  allowed), 2,039 hold buffers (4,192 in release 1.0), virus power
+  109.17 mW at TT, IR drop 1.022% (7.15 mV) against its 1.8% share.
+- **Flat timing passes** in func and shift at SS and FF: setup +3.8 ps at
+  SS, hold +0.9 ps at FF (into a tile).
+- **Own checks pass**: floorplans, SLVT share, scan shift through every
+  chain of both levels, four-state reset, the IR sum (1.389% at u_tile1
+  VSS, 1.736% at 1.25 x virus power, against 3%) and 25 bad inputs.
 
-On run top-port-window's routed top, with its ECO run again on that flow
-(run top-eco-early): **lsq_top SIGNOFF PASS**, 29 checks, setup +6.5 ps at
-SS, hold +6.0 ps at FF, 2,612 hold buffers, 109.4 mW; own checks pass;
-**flat timing passes** in func and shift at SS and FF (hold +3.1 ps at FF,
-setup +5.8 ps at SS). The tile of that build (**SIGNOFF PASS**, setup
-+1.847 ps, hold +5.352 ps) is unchanged by these changes; its ECO's
-rounds read the same 38 pins. That build is a resumed one, not a clean
-`make signoff`.
+What changed since release 1.0: the top's input port registers sit on a
+clock branch of their own inside sign-off's port skew window (run
+top-port-window); the top's ECO repairs hold in rounds, with each
+endpoint's input path read apart (run top-eco-rounds), and times min
+paths on the tiles' early views (run top-eco-early); the ECO keeps a slew
+margin; the top's timing models are written from the netlists timed flat
+(run views-top-flat).
 
-**Release 1.0 (tag `v1.0`, layout of commit 59c05c1) is still the named
-release.** Its `make signoff` from a clean checkout passed at both levels
+**Release 1.0 is commit 716b35a (tag `v1.0`, layout of commit 59c05c1).** Its `make signoff` from a clean checkout passed at both levels
 in 7,009 s (run clean-signoff-pass), and `signoff run --release` passed
 on both levels (run release-1.0). The integration notes
 (doc/integration.rst) give that build's pin latencies, port slacks and
@@ -48,28 +52,28 @@ supply figures. They were not computed again on the builds after it.
 The RTL is frozen at commit a176a0e. Each figure below names the run that
 made it; the records under `runs/` give the commit and the command.
 
-| Target | Specification | Measured (run top-port-window unless named) | Status |
+| Target | Specification | Measured (run release-1.1 unless named) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.85 ps; top +7.4 ps; flat +5.8 ps (+17.2 ps out of the tiles, +177.9 ps into them) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.0 ps (+5.35 ps at SS, run top-ir-closure); top +6.0 ps (+25.6 ps at SS); flat +3.1 ps at FF in func and shift, +19.3 ps at SS (run top-eco-early; -5.5 ps at FF in run top-port-window) | met on a resumed build |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.847 ps; top +3.766 ps; flat +3.8 ps (+17.5 ps out of the tiles) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.352 ps; top +6.006 ps (+21.2 ps at SS); flat +0.9 ps at FF in func and shift, +7.6 ps at SS | met |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
-| Scan shift | 10 ns, both clocks | tile shift setup +1,766.8 ps (run top-ir-closure); top +398.4 ps at SS, hold +6.0 ps at FF; flat in run top-port-window | met |
+| Scan shift | 10 ns, both clocks | top shift setup +399.8 ps at SS, hold +6.0 ps at FF; flat shift passes at SS and FF; every chain shifts end to end | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
 | Forward latency | at most 4 cycles | 4 cycles | met |
-| SLVT share | at most 25% of cells | tile 2.2%, spine 0.8%, block 2.0% of 209,441 routed cells | met |
+| SLVT share | at most 25% of cells | tile 2.2%, spine 1.1%, block 2.1% of 208,964 routed cells | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.19% synthesized, 70.5% of the core routed | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,227 routed (56 hold buffers) | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 23,625 routed (2,508 hold buffers; 25,189 and 4,141 on main's former tree, run top-ir-closure) | synthesized count within the ceiling |
+| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 23,148 placed (2,039 hold buffers; 4,192 in release 1.0) | synthesized count within the ceiling |
 | Top outline | goal on die area | 150.444 x 430.38 um, 64,748 um2 | goals check passes |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 top pins and 0 of 994 tile pins off their edge | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile and the top | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV); top 1.039% (7.28 mV, south pin band); combined sum 1.389% at u_tile1 VSS, 1.736% at 1.25 x (`make ir-maps` on the same build) | met |
-| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.3 mW (84.5 mW in the tiles, 24.9 mW in the spine); 136.7 mW at 1.25 x | measured |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV, run top-ir-closure, unchanged tile); top 1.022% (7.15 mV VSS, south pin band); sum in `make signoff` 1.389% at u_tile1 VSS, 1.736% at 1.25 x | met |
+| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.17 mW (84.46 mW in the tiles, 24.7 mW in the spine); 136.5 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
-| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both levels (run top-port-window), not from one clean `make signoff`; release 1.0 in one clean `make signoff` from synthesis (run clean-signoff-pass) | met on a resumed build |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both levels in one clean `make signoff` of commit d127a9c (run release-1.1), as for release 1.0 (run clean-signoff-pass) | met |
 
 Known weaknesses, not yet mended:
 
@@ -77,20 +81,16 @@ Known weaknesses, not yet mended:
   route (-10.1 ps at global route, -42.5 ps on the routed SPEF), so the
   threshold swaps of the ECO carry much of the top's setup closure (50
   swaps in run clean-signoff-pass).
-- Hold buffers on the top: 2,508 on the signed-off top of run
-  top-port-window, against 4,141 on main's former tree and 4,192 in
-  release 1.0; 2,063 of them still sit on input port paths. The
-  statement of work aims at 1,000 or fewer. The budgets' reference is
-  timed on its early clock and a port register on its late one, which
-  costs 37.5 ps at FF for a register at the mean. A branch 49.3 ps ahead
-  at FF left 991 at the tree stage, but sign-off holds every register on
-  a port path within 58.8 ps of the mean at each corner, and the branch
-  then sat 123.9 ps ahead at SS. Inside that window the branch leads by
-  about 22 ps at FF. The ECO's input hold margins follow the tiles' lead
-  over the spine, about 20 ps at SS on this tree (25.7 ps and 44.1 ps
-  margins), and the ECO's window step, which delays three branches by one
-  buffer each, cost about 380 more. Each attempt is in runs
-  top-port-clock and top-port-window.
+- Hold buffers on the top: 2,039 on the top of release 1.1, against 4,192
+  in release 1.0. The statement of work aims at 1,000 or fewer. The
+  budgets' reference is timed on its early clock and a port register on
+  its late one, which costs 37.5 ps at FF for a register at the mean. A
+  branch 49.3 ps ahead at FF left 991 at the tree stage, but sign-off
+  holds every register on a port path within 58.8 ps of the mean at each
+  corner, and inside that window the branch leads by about 22 ps at FF.
+  The ECO's input hold margins follow the tiles' lead over the spine
+  (18.3 ps at FF and 31.9 ps at SS on the release build). Each attempt is
+  in runs top-port-clock and top-port-window.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -113,33 +113,30 @@ Known weaknesses, not yet mended:
   The cause has not been traced.
 - IR hot spots. Spots S1 (the spine's edges) and T1 (the tile's north
   rows) are cleared (run top-ir-closure). The top's worst drop is on VSS
-  in the south pin band, 7.28 mV at (128.49, 1.08) um under an input
-  buffer on the top of run top-port-window (7.60 mV at (129.06, 1.62) um
-  on main's former tree), among the input buffers and the input ports'
-  hold buffers, about 47 um from the nearest bump. The spine's middle
-  reads 7.07 mV on VDD. The spot's cause is its distance from the bumps
-  (46.5 um), under 140 uW of logic and 6 uW of clock cells; no strap has
-  been added for it. The map `runs/ir_top.png` is of that build. The tile's
-  worst spot, 3.60 mV, is logic-dominated: its clock cells draw 17 of the
-  275 uW nearby. So the clock buffers over the entry registers, the risk
-  the specification names, were not spread.
-- The flow's top clock tree and ECO changes of runs top-port-window,
-  top-eco-rounds and top-eco-early have each run on a top, but not
-  together from synthesis in one clean `make signoff`.
+  in the south pin band, 7.15 mV (1.022%) on the top of release 1.1, under
+  an input buffer (`input14582`) among the input buffers and the input
+  ports' hold buffers, about 47 um from the nearest bump (7.28 mV on run
+  top-port-window, 7.60 mV on release 1.0's tree). Its cause is that
+  distance, under 140 uW of logic and 6 uW of clock cells (run
+  top-port-window). No strap has been added for it, so no attempt to
+  clear it has been made; the limit holds (combined 1.736% at 1.25 x
+  virus power, against 3%). The tile's worst spot, 3.50 mV, is
+  logic-dominated, so the clock buffers over the entry registers, the
+  risk the specification names, were not spread.
 - `make signoff` adds the tile's one run of record to the top's drop at
   each instance; the sum over each instance's own run is `make ir-maps`.
 
 Open work:
 
-1. One `make signoff` from a clean checkout of commit d127a9c (at its
-   pinned 12 threads), with `make views`, `make ir-maps` and `signoff
-   run --release` on its build, the integration notes recomputed on it,
-   and release 1.1 named by its commit.
-2. The top's south pin band drop (7.28 mV VSS): straps and vias there,
-   with both levels signed off after the change. The limit holds
-   (combined 1.736% at 1.25 times virus power, against 3%).
+1. On the release 1.1 build: `make views` and `make views-check`, `make
+   ir-maps`, `signoff run --release` on both levels and the integration
+   notes recomputed. Each is recorded in run release-1.1 as far as it ran;
+   the integration notes still give release 1.0's pin latencies, port
+   slacks and supply figures.
+2. The top's south pin band drop (7.15 mV VSS): straps and vias there,
+   with both levels signed off after the change.
 3. Fewer hold buffers on the top's input paths inside the port skew
-   window.
+   window (aim 1,000).
 
 ## Documents
 

@@ -30,7 +30,7 @@ top setup at SS, hold at FF    +1.9, +5.1 ps          +3.766, +6.006 ps      +1.
 top port skew (window 58.8)    --                     52.0 ps                --
 flat func SS setup, hold       --                     +3.8, +7.6 ps          >= 0
 flat func FF hold              +2.5 ps                +0.9 ps                >= 0
-flat shift SS, FF              pass                   pass (hold +7.6, +0.9) >= 0
+flat shift SS, FF              pass                   hold +7.6, +0.9 ps     >= 0
 top hold buffers               4,192                  2,039                  aim 1,000
 spine placed cells             --                     23,148 (15,678 synth)  --
 top ECO hold buffers           --                     290 in 3 rounds        --

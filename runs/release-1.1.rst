@@ -61,3 +61,20 @@ GDS, had started too and rewrote a byte-equal top database before it was
 stopped; the top's GDS is the one signed off. The tile's sign-off was
 therefore run again on the restreamed GDS, and the views, maps and release
 runs below were made with ``env -i`` as ``make signoff`` was.
+
+On the same build after the run (``env -i`` as above):
+
+- The tile's sign-off on the restreamed GDS: ``SIGNOFF PASS lsq_tile: 27
+  passed`` (its record check compared the run's rows).
+- ``make -j8 ir-maps IR_THREADS=1``: eight tile runs of 605 to 628 s, all
+  exit 0; ``ir_sum: PASS worst sum 9.72 mV at u_tile1 VSS, 1.389 %``,
+  1.736% at 1.25 x virus power against 3%. The top's worst VSS spot is
+  7.153 mV at (127.98, 1.62) um under ``input14582``, 46.5 um from a bump;
+  ``runs/ir_top.png`` and ``runs/ir_tiles.png`` are of this build.
+- The top's views, early views and hand-off SDC (``make LEVEL=lsq_top
+  views early-views handoff-sdc``) were written, 1,145 s, exit 0.
+
+Not done on this build: ``make views-check`` had not ended when this
+record was written, ``signoff run --release`` was not run on either
+level, the integration notes were not recomputed (``scripts/pin_timing.tcl``
+wrote its three reports), and the hold census was not rerun.

@@ -50,9 +50,9 @@
       "+test=virus",
       "+test=forward +seed=3",
       "+test=violation +seed=5",
-      "+test=stall +seed=7",
+      "+test=stall,add_during_misses +seed=7",
       "+test=flush +seed=11",
-      "+test=resize +seed=13",
+      "+test=resize,retire_dispatch,retire_full_size,retire_empty_queue +seed=13",
       "+test=force +seed=17",
       "+test=ring +seed=19",
       "+test=core_reset +seed=23",

@@ -297,33 +297,52 @@ module lsq_control_queue
   logic [POSITION_W-1:0] tail_position;
   logic [POSITION_W-1:0] record_position;
   logic [POSITION_W-1:0] wrap_position;
+  logic [POSITION_W-1:0] alloc_position;
   logic [POSITION_W-1:0] head_reach;
-  logic [FREE_W-1:0]     free_entries;
 
   assign head_position   = POSITION_W'(head_bank_q) * POSITION_W'(PER_BANK) + POSITION_W'(head_offset_q);
   assign tail_position   = POSITION_W'(tail_bank_q) * POSITION_W'(PER_BANK) + POSITION_W'(tail_offset_q);
   assign record_position = POSITION_W'(record_bank_q) * POSITION_W'(PER_BANK) + POSITION_W'(record_offset_q);
   assign wrap_position   = POSITION_W'(wrap_ready) * POSITION_W'(PER_BANK);
+  assign alloc_position  = POSITION_W'(wrap_alloc) * POSITION_W'(PER_BANK);
 
   // After a wrap the tail can reach neither the head nor the wrap point
   assign head_reach = (head_position < wrap_position) ? head_position : wrap_position;
 
-  always_comb begin
-    free_entries = '0;
-    if (laps_equal) begin
-      if (tail_position < wrap_position)
-        free_entries = FREE_W'(wrap_position - tail_position);
-      free_entries = free_entries + FREE_W'(head_reach);
-    end else if (head_reach > tail_position) begin
-      free_entries = FREE_W'(head_reach - tail_position);
-    end
-  end
-
   // Room for four more after this cycle's request
+  // Free entries are counted from the tail that each request size leaves.
+  // In the cycle after a wrap point moves down the allocation still wraps
+  // at the old point, above wrap_ready's, so its entries are not taken from
+  // the free count under wrap_ready.
   logic [ALLOC_SLOTS:0] room_after;
 
   for (genvar k = 0; k <= ALLOC_SLOTS; k++) begin : g_room
-    assign room_after[k] = (free_entries >= FREE_W'(ALLOC_SLOTS + k));
+    logic                  after_wrapped;
+    logic [POSITION_W-1:0] after_position;
+    logic [FREE_W-1:0]     after_free;
+
+    if (k == 0) begin : g_none
+      assign after_wrapped = 1'b0;
+    end else begin : g_some
+      assign after_wrapped = wraps[k-1];
+    end
+
+    always_comb begin
+      after_position = tail_position + POSITION_W'(k);
+      if (after_wrapped)
+        after_position = tail_past ? POSITION_W'(k) : tail_position + POSITION_W'(k) - alloc_position;
+
+      after_free = '0;
+      if (laps_equal && !after_wrapped) begin
+        if (after_position < wrap_position)
+          after_free = FREE_W'(wrap_position - after_position);
+        after_free = after_free + FREE_W'(head_reach);
+      end else if (head_reach > after_position) begin
+        after_free = FREE_W'(head_reach - after_position);
+      end
+    end
+
+    assign room_after[k] = (after_free >= FREE_W'(ALLOC_SLOTS));
   end
 
   assign room = alloc_drop ? room_after[0] : |(count_is & room_after);
@@ -335,7 +354,13 @@ module lsq_control_queue
   // Retirement check
   // -------------------------------------------------------------------------
 
-  assign drained   = laps_equal ? ({tail_bank_q, tail_offset_q} <= {retire_bank, OFFSET_BITS'(0)})
+  // An empty queue holds nothing in the bank wherever its pointers stand.
+  // Once the wrap point is below them its next allocation wraps to 0.
+  logic queue_empty;
+
+  assign queue_empty = laps_equal && ({head_bank_q, head_offset_q} == {tail_bank_q, tail_offset_q});
+
+  assign drained   = laps_equal ? (queue_empty || ({tail_bank_q, tail_offset_q} <= {retire_bank, OFFSET_BITS'(0)}))
                                 : ({record_bank_q, record_offset_q} <= {retire_bank, OFFSET_BITS'(0)});
   assign lap_ahead = !laps_equal;
 

@@ -178,6 +178,7 @@ module lsq_resize
   logic       retiring_q;
   logic [3:0] live_d;
   logic       forced;
+  logic       misses_clear;
   logic       add_request;
   logic       load_fits;
   logic       store_fits;
@@ -196,8 +197,12 @@ module lsq_resize
   assign load_fits  = ({2'd0, status_load_average} + {2'd0, margin_q}) <= (10'(retire_bank) * 10'(LQ_PER_BANK));
   assign store_fits = ({2'd0, status_store_average} + {2'd0, margin_q}) <= (10'(retire_bank) * 10'(SQ_PER_BANK));
 
-  assign add_request    = forced ? (decide_q && live_q < force_size_q) : (status_stall_count > threshold_q);
-  assign retire_request = decide_q && !retiring_q && status_miss_count == 8'd0
+  // The size holds while misses are outstanding, so neither an add nor a
+  // retirement is decided then.
+  assign misses_clear   = (status_miss_count == 8'd0);
+  assign add_request    = misses_clear
+                          && (forced ? (decide_q && live_q < force_size_q) : (status_stall_count > threshold_q));
+  assign retire_request = decide_q && !retiring_q && misses_clear
                           && (forced ? (live_q > force_size_q) : (live_q > 4'd1 && load_fits && store_fits));
 
   // Disable only once allocation can no longer reach the bank
@@ -205,7 +210,7 @@ module lsq_resize
 
   assign cancel       = add_request && retiring_q;
   assign grow         = add_request && !retiring_q && live_q < 4'(NUM_BANKS);
-  assign start        = retire_request && !add_request;
+  assign start        = retire_request && !grow;
   assign disable_bank = retiring_q && !cancel && settled && load_drained && store_drained;
 
   always_comb begin

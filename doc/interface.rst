@@ -214,7 +214,9 @@ presented in cycle m or earlier.
 A search writes the address, mask and, for a store, the data of its own entry
 and marks it executed. The write takes place only when the entry is allocated
 and holds the same ROB tag, so a search for an op that has been squashed writes
-nothing.
+nothing. A search for an op may be presented no later than the cycle after the
+flush that squashes it. A later search can find the flushed tag and entry
+already given to a new op, and would write that op's entry.
 
 5.2 Age
 -------
@@ -309,43 +311,61 @@ Strategies" and "Upsizing Strategy").
 7.1 Sampling
 ------------
 
-The number of allocated entries of each queue is sampled every
-2^``sample_log2`` cycles and summed over an update period of
-2^``update_log2`` cycles. At the end of the period each average is the sum
-shifted right by ``update_log2 - sample_log2``, and the sum clears.
+The sample period SP is 2 to the power ``sample_log2`` cycles and the update
+period UP is 2 to the power ``update_log2`` cycles. An update counter advances
+every core cycle. It reads 1 in the first cycle after the core leaves reset,
+and 0 in the first cycle in which a transfer that restarts the periods is in
+force (section 8.2). An update period ends with each cycle in which the
+counter, modulo UP, reads UP - 1. The number of allocated entries of each queue,
+by the starting pointers of section 7.7, is sampled in every cycle in which the
+counter is a multiple of SP, and the samples are summed over the period. At the
+end of the period each average is the sum shifted right by
+``update_log2 - sample_log2``, and the sum clears.
 
 7.2 Retire
 ----------
 
 At the end of an update period the tail bank N-1 starts to retire when all of
 these hold: no size is forced, N is above one, no bank is already retiring, the
-miss count is zero, and each queue's average plus ``margin`` is at most the
-capacity of N-1 banks. Both tails' wrap points then move to the start of bank
-N-1, so no entry is allocated in it from the next cycle on. Entries already in
-it stay in use. The bank is disabled, and N falls by one, once each queue has
-its laps equal and its tail at or below the bank's start, or its laps different
-and its recorded wrap point at or below the bank's start. N counts a retiring
-bank until it is disabled.
+miss count is zero, each queue's average plus ``margin`` is at most the
+capacity of N-1 banks, and no add is made in the same decision (section 7.3).
+At eight banks a stall count above the threshold adds nothing, so it does not
+hold a retirement back. Both tails' wrap points then move to the start of bank
+N-1, and allocation stops entering the bank at the cycle given in section 7.7.
+Entries already in it stay in use.
+
+The bank is disabled, and N falls by one, once both queues meet the disable
+rule. A queue meets it in any of these cases:
+
+* It is empty (head equal to tail, in the same lap), wherever its pointers
+  stand. Its next allocation does not enter the bank, because a tail at or past
+  the wrap point takes position 0 (section 3).
+* Its laps are equal and its tail is at or below the bank's start.
+* Its laps differ and its recorded wrap point is at or below the bank's start.
+
+N counts a retiring bank until it is disabled. The miss count does not delay
+the disable of a bank that is already retiring.
 
 7.3 Add
 -------
 
 Every cycle with a request and ``disp_ready`` low counts one stall. When the
-count exceeds ``overflow_threshold`` and no size is forced, a bank is added.
-When a bank is retiring, its retirement is cancelled and both wrap points move
-back to its end. Otherwise, when N is below 8, bank N is enabled and both wrap
-points move to its end. The count clears at each add and at the end of each
-update period, and stays clear for the three cycles after an add, in which the
-new wrap points have not yet reached ``disp_ready``. It holds while either tail is a lap ahead of its head after an
-add, so one overflow adds one bank.
+count exceeds ``overflow_threshold``, no size is forced and the miss count is
+zero, a bank is added. When a bank is retiring, its retirement is cancelled and
+both wrap points move back to its end. Otherwise, when N is below 8, bank N is
+enabled and both wrap points move to its end. The count clears at each add and
+at the decision after each period end, and stays clear for the three cycles
+after an add, in which the new wrap points have not yet reached
+``disp_ready``. After an add it holds while either tail is a lap ahead of its
+head, so one overflow adds one bank. Section 7.7 gives the cycles.
 
 7.4 Forced size
 ---------------
 
 A nonzero ``force_size`` replaces the two rules above. At the end of each update
-period the controller takes one step toward it: it starts a retirement when N
-is above the forced size, the miss count is zero and no bank is retiring, and
-it adds a bank as in 7.3 when N is below it.
+period with the miss count at zero the controller takes one step toward it. It
+starts a retirement when N is above the forced size and no bank is retiring,
+and it adds a bank as in 7.3 when N is below it.
 
 7.5 Miss monitor
 ----------------
@@ -353,13 +373,78 @@ it adds a bank as in 7.3 when N is below it.
 ``dc_miss_start`` raises the miss count by one and ``dc_miss_done`` lowers it by
 one. Both in one cycle leave it unchanged. The count saturates at 0 and 255.
 
+While the miss count is above zero the size holds. No retirement starts, no
+bank is added and no retirement is cancelled, whether the size is automatic or
+forced. A bank that is already retiring is still disabled by the rule of 7.2.
+Refused requests go on counting as stalls meanwhile, and the stall count still
+clears at the decision after each period end. An automatic add is therefore
+made in the first cycle with no miss outstanding in which the stall count
+exceeds the threshold, and a forced add at the first period end with no miss
+outstanding.
+
 7.6 Disabled banks
 ------------------
 
 A disabled bank is clock-gated at its tile's clock root and its search input
 registers hold. The gate closes only after every entry write presented up to
-the cycle of the disable decision has acted, so no write in flight is lost. Results of a bank are masked with the live banks of the cycle in
-which the search reached the tiles, so a disabled bank never affects an output.
+the cycle of the disable decision has acted, so no write in flight is lost.
+Results of a bank are masked with the live banks of the cycle in which the
+search reached the tiles, so a disabled bank never affects an output.
+
+7.7 Timing
+----------
+
+The cycles of the resize controller at the ports are listed below. P is the
+last cycle of an update period, g the cycle of an add or a cancel, and j the
+cycle of a refused request. The starting pointers of a cycle c are the tails
+after the allocations and flushes of cycle c-1 and the heads after the
+retirements, D-cache acceptances and empty-queue wraps of cycle c-2.
+
+===============================  ==============================================
+Event                            Cycles
+===============================  ==============================================
+Averages                         Change at the end of P.
+Decision                         In P+1, on the new averages and the stall count
+                                 of the requests refused up to P-1.
+Stall count clear                At the end of P+1, so a request refused in P
+                                 counts in no period.
+Retirement                       ``retiring`` is set from P+2. The allocator
+                                 takes no entry in the bank from P+4 on, so
+                                 requests accepted in P+1 to P+3 may still
+                                 enter it. ``disp_ready`` counts the new wrap
+                                 points from P+4 on.
+Disable                          At the end of the first cycle, from P+4 on,
+                                 whose starting pointers meet the disable rule.
+Forced add or cancel             Decided in P+1, used by the allocator from P+3
+                                 and counted by ``disp_ready`` from P+4.
+Overflow add or cancel           A request refused in j that takes the count
+                                 over the threshold adds in j+2. The allocator
+                                 uses the new wrap points from j+4 and
+                                 ``disp_ready`` counts them from j+5.
+Stall count after an add in g    Requests refused in g-1 to g+2 are not
+                                 counted, so after an overflow add those of
+                                 j+1 to j+4.
+Add in the cycle of a disable    Cancels the retirement (one event). A later
+                                 add enables the disabled bank again (two
+                                 events).
+Hold after an add in g           A request refused in j is not counted while,
+                                 for every cycle i from g to j, a tail is a lap
+                                 ahead of its head by the starting pointers of
+                                 cycle i+1. The period-end clear also acts
+                                 during a hold.
+Miss count                       A decision in cycle c reads the miss events up
+                                 to c-1.
+New threshold or ``force_size``  Acts from the first cycle in which the
+                                 transfer is in force. An overflow add is then
+                                 decided in any cycle, and a retirement or
+                                 forced step at the next period end.
+Status snapshot of cycle s       Holds the stall count of the requests refused
+                                 up to s-2, the miss count of the events up to
+                                 s-1, and ``live_banks``, ``retiring`` and
+                                 ``resize_events`` after the decisions up to
+                                 s-1. A snapshot of P+1 holds the new averages
+                                 with the old stall count.
+===============================  ==============================================
 
 8. Configuration ring
 =====================
@@ -406,11 +491,45 @@ In the table, s is the value of sample_log2 after its own correction.
 
 Configuration crosses to the core, and status crosses back, each on a four-phase
 request and acknowledgement through two-flop synchronizers. The core applies a
-configuration transfer whole. A new ``sample_log2`` or ``update_log2`` restarts
-the sample and update counters and clears the sums. A new ``force_size`` or
-threshold takes effect at the next decision, and a retirement in progress
-continues. A status snapshot holds every status field from one core cycle. An
-update made while a transfer is in flight is sent after it completes.
+configuration transfer whole. Only a transfer whose corrected ``sample_log2`` or
+``update_log2`` differs from the value in use restarts the counters and clears
+the sums. The other fields act from the first cycle in which the transfer is in
+force (section 7.7), and the transfer itself does not stop a retirement in
+progress. A status snapshot holds every status field from one core cycle. The
+core takes the next snapshot as soon as the handshake of the last one has
+completed.
+
+Let R be the ``ring_clk`` edge that takes ``ring_update``. The transfer is
+launched at the first ``ring_clk`` edge after R at which no transfer is in
+flight. A transfer is in flight from its launch until the ring has seen the
+core's acknowledgement fall. Updates made
+while a transfer is in flight are sent after it completes, as one transfer of
+the latest shadows. The core takes the fields at a ``clk`` edge given in the
+table below and uses them from the cycle that begins there.
+
+In RTL simulation the first stage of a synchronizer takes a change at the first
+edge of its clock after it. On silicon it can take it one edge later, because a
+crossing path may take up to 1,176 ps and a first stage can resolve late. The
+table below gives the resulting figures at the nominal clocks, without the
+clocks' insertion delays. The transfer in flight in the second and fourth
+rows was launched at R or earlier. The age of a snapshot runs from the end of
+its core cycle to the ``ring_clk`` edge that takes ``ring_capture``.
+
+===================================  ========================  ========================
+Figure                               First edge                One edge later
+===================================  ========================  ========================
+Launch, no transfer in flight        R + 1 ``ring_clk``        R + 1 ``ring_clk``
+Launch, one transfer in flight       R + 6 ``ring_clk``        R + 6 to 8 ``ring_clk``
+Fields taken after the launch        4th ``clk`` edge          4th or 5th ``clk`` edge
+In force, no transfer in flight      by R + 1 ``ring_clk``     by R + 1 ``ring_clk``
+                                     + 4 ``clk`` (9.7 ns)      + 5 ``clk`` (10.9 ns)
+In force, one transfer in flight     by R + 6 ``ring_clk``     by R + 8 ``ring_clk``
+                                     + 4 ``clk`` (34.7 ns)     + 5 ``clk`` (45.9 ns)
+Snapshots taken by the ring          6 ``ring_clk`` apart      6 to 8 ``ring_clk``
+                                     (30 ns)                   apart (30 to 40 ns)
+Greatest age of a captured snapshot  9 ``ring_clk`` less 2     12 ``ring_clk`` less 2
+                                     ``clk`` (42.6 ns)         ``clk`` (57.6 ns)
+===================================  ========================  ========================
 
 9. Resets
 =========
@@ -419,8 +538,12 @@ Each reset pin may change at any time. It passes a two-flop synchronizer in
 its own domain, in both directions, because no ASAP7 scan flip-flop has an
 asynchronous reset. The core logic enters reset at the second rising edge of
 ``clk`` after ``rst_n`` falls, and leaves it at the third rising edge after
-``rst_n`` rises, which is the first edge at which it acts normally. The ring
-logic follows ``ring_rst_n`` and ``ring_clk`` in the same way. The reset pin must
+``rst_n`` rises, which is the first edge at which it acts normally. Of the
+inputs presented in the cycle that ends at that edge, a search gives its result
+and every other input is ignored. A dispatch request there meets
+``disp_ready`` low and is not counted as a stall. The ring logic follows
+``ring_rst_n`` and ``ring_clk`` in the same way, and a command presented in the
+``ring_clk`` cycle that ends at the ring's release edge acts. The reset pin must
 stay low for at least three cycles of its clock.
 
 The registers take their reset values at the third rising edge of ``clk``
@@ -433,12 +556,15 @@ and tail at position 0 in lap 0, N is 8, the wrap points are at the end of bank
 7, the counts are zero and the working configuration holds the reset values.
 ``disp_ready`` rises in the first cycle after the core logic leaves reset. The
 configuration held in the ring's shadows is then transferred to the core once,
-so ``applied`` reads 1.
+so ``applied`` reads 1. An update made before that transfer starts is carried
+by it, and ``applied`` still reads 1. A later one is sent after it, so
+``applied`` reads 2.
 
 A core reset alone leaves the ring register and shadows unchanged. A ring reset
 alone sets the ring register and shadows to their reset values, holds
-``ring_so`` low and leaves the core's working configuration unchanged. The ring
-accepts commands from the cycle in which its logic leaves reset.
+``ring_so`` low and leaves the core's working configuration unchanged. The core
+does not need ``ring_clk``. With ``ring_clk`` stopped, the core runs on its
+working configuration, which holds the reset values until a transfer arrives.
 
 10. Requests that meet
 ======================
@@ -470,6 +596,8 @@ Flush and a search presented in the same cycle  The search completes and sees
                                                 the entries before the flush
 Flush and a search of a squashed op earlier     The result is delivered and is
                                                 to be discarded by the core
+Search of a squashed op in the cycle after the  Writes nothing, the result is
+flush                                           to be discarded by the core
 Flush and an allocation request, same cycle     Request dropped
 Flush and commit in the same cycle              Commit applies to older ops
 Allocation across a bank boundary               Continues at offset 0 of the
@@ -483,7 +611,7 @@ Search of an entry in a retiring bank           Normal result
 Add while a bank retires                        Retirement cancelled, no other
                                                 bank enabled
 Ring update during a resize                     Retirement continues, new
-                                                fields act at the next decision
+                                                fields act as in section 7.7
 Miss start and done in one cycle                Count unchanged
 Core reset alone, first cycle after             ``disp_ready`` high, queues
                                                 empty, ring unchanged

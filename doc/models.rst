@@ -51,7 +51,10 @@ Searches compare against the entries as they stand at the start of the cycle,
 and every write of the cycle acts at its end. The cross-bank picks use age-rank
 registers that hold the heads of the previous cycle. A retiring bank is
 disabled at the end of the first cycle in which both queues meet the disable
-rule.
+rule. A queue meets it when it is empty (head equal to tail), when its laps are
+equal and its tail is at or below the retiring bank's start, or when its laps
+differ and its recorded wrap point is at or below that start. The message
+model's disable rule uses the same test.
 
 The model keeps these tables: load and store entries (valid, ROB tag, executed,
 address, store data, committed, sent), head, tail and recorded wrap point of
@@ -130,7 +133,8 @@ Order       The drain reads a committed, unsent store. The acknowledge frees a
             queue order.
 Deadlock    An empty queue accepts an allocation. An empty ROB leaves the load
             queue empty. With the ROB empty, stores left in the store queue
-            can be drained or acknowledged.
+            can be drained or acknowledged. No bank is left retiring with both
+            queues empty.
 ==========  =================================================================
 
 Together with the ownership invariant, the deadlock invariants show that the
@@ -168,8 +172,8 @@ choice in the model or left to the testbench.
   timing those rules can give. The stall count hold (one overflow adds one
   bank) is not checked.
 * The miss monitor appears only in the message model. The pipeline model lets a
-  retire step happen with misses outstanding, which is more than the rule
-  allows.
+  retire step happen with misses outstanding, and both models let an add step
+  happen with misses outstanding, which is more than the rules allow.
 * The load queue never fills, because the ROB holds two ops. The full-queue
   rule is reached through the store queue, which fills with committed stores.
 * ROB tag reuse is not counted by a cover. The model instead drops the tag of a
@@ -289,26 +293,28 @@ specification must state each of them.
 8. Run figures
 ==============
 
-The figures below are from the last run of ``make -C model all`` on 4 threads,
-with the verifiers' own counts. The machine was shared, so the times vary from
-run to run, and the pipeline model used 229 s of its 300 s limit. A failing run
-stops at its first error, and with several threads the error found first, and
-so the trace and the counts, can differ between runs.
+The figures below are from the last runs of ``make -C model pass`` and
+``make -C model counterexamples`` on 4 threads, with the verifiers' own counts.
+The machine was shared, so the times vary from run to run, and the pipeline
+model used 141 s of its 300 s limit. A failing run stops at its first error,
+and with several threads the error found first, and so the trace and the
+counts, can differ between runs.
 
 ===================================  ===========  ============  =======
 Run                                  States       Rules fired   Seconds
 ===================================  ===========  ============  =======
-``lsq_messages``                     2,728,736    9,908,928     10
-``lsq_pipeline``                     6,534,752    46,807,008    229
-``NO_FULL_WRAP`` (fails)             209          583           0
-``NO_EMPTY_WRAP`` (fails)            384          1,212         0
-``OLD_HEAD_WRAP`` (fails)            1,315        5,319         0
+``lsq_messages``                     2,800,096    10,142,720    5
+``lsq_pipeline``                     6,608,832    47,376,032    141
+``NO_FULL_WRAP`` (fails)             350          1,216         0
+``NO_EMPTY_WRAP`` (fails)            3,457        15,129        0
+``OLD_HEAD_WRAP`` (fails)            1,192        4,467         0
 ``OLD_FLUSH_TAIL`` (fails)           27           43            0
-``OLD_ADD`` (fails)                  1,812        7,248         1
-``EARLY_DISABLE`` (fails)            2,598        6,292         0
-``LATE_RESULTS`` (fails)             1,393        2,929         0
+``OLD_ADD`` (fails)                  200          623           0
+``EARLY_DISABLE`` (fails)            3,238        8,131         0
+``LATE_RESULTS`` (fails)             980          2,068         0
 ===================================  ===========  ============  =======
 
 The counterexample of each failing run, and the replay of each at full size
 for the testbench, are in ``tests/cases/model_counterexamples.rst``. The traces
-there are from the previous run of the same target.
+there come from an earlier run of the same target, and a new run can give
+another trace of the same fault.

@@ -325,11 +325,15 @@ difference of the two fields.
 
 At the end of an update period the tail bank N-1 starts to retire when N is
 above one, no bank is retiring, no size is forced, no D-cache miss is
-outstanding, and both averages plus ``margin`` fit in N-1 banks. Both tail wrap
-points move to the start of bank N-1, so no entry is allocated there from the
-next cycle on. Entries already in the bank stay in use and drain normally. The
+outstanding, both averages plus ``margin`` fit in N-1 banks, and no add is made
+in the same decision. A stall count over the threshold at eight banks adds
+nothing and so does not hold the retirement back. Both tail wrap points move to
+the start of bank N-1. The allocator takes them up three cycles after the
+decision, so no entry is allocated there from then on (interface specification,
+section 7.7). Entries already in the bank stay in use and drain normally. The
 bank is disabled, and N falls by one, once neither queue holds an entry in it
-and neither head can reach it again.
+and no allocation can reach it. An empty queue meets this wherever its pointers
+stand, because its next allocation lands below the bank.
 
 The live size does not go below one bank, so an idle core keeps bank 0 and its
 first allocation does not wait for an add.
@@ -338,15 +342,15 @@ first allocation does not wait for an add.
 -------
 
 Every cycle in which dispatch presents a request and ``disp_ready`` is low
-counts one stall. When the count exceeds ``overflow_threshold`` and no size is
-forced, one bank is added:
+counts one stall. When the count exceeds ``overflow_threshold``, no size is
+forced and no D-cache miss is outstanding, one bank is added:
 
 * If a bank is retiring, its retirement is cancelled and both wrap points move
   back to that bank's end. No other bank is enabled.
 * Otherwise, when N is below 8, bank N is enabled and both wrap points move to
   its end.
 
-The count clears at each add and at the end of each update period. After an add
+The count clears at each add and at each period end's decision. After an add
 it holds while either tail is a lap ahead of its head, because such a tail
 cannot reach the new bank until its head wraps. One overflow therefore adds
 exactly one bank.
@@ -355,16 +359,24 @@ exactly one bank.
 ---------------
 
 A nonzero ``force_size`` replaces the retire and add rules. At the end of each
-update period the controller takes one step toward the forced size. It starts
-a retirement when N is above the forced size, no miss is outstanding and no bank
+update period with no miss outstanding the controller takes one step toward the
+forced size. It starts a retirement when N is above the forced size and no bank
 is retiring, and it adds a bank as in section 8.3 when N is below it.
 
 8.5 Miss monitor
 ----------------
 
 The miss count rises on ``dc_miss_start`` and falls on ``dc_miss_done``, holds
-when both arrive in one cycle, and saturates at 0 and 255. A retirement starts
-only while the count is zero.
+when both arrive in one cycle, and saturates at 0 and 255. While it is above
+zero the size holds. No retirement starts, no bank is added and no retirement
+is cancelled, whether the size is automatic or forced. A bank that is already
+retiring is still disabled once it drains.
+
+The stall count goes on counting refused requests while misses are
+outstanding, and it is still cleared at each period end's decision. An
+automatic add is therefore made in the first cycle after the misses have
+completed in which the count exceeds the threshold, and a forced add waits for
+the next period end with no miss outstanding.
 
 8.6 Disabled banks
 ------------------
@@ -385,9 +397,12 @@ fields (``sample_log2``, ``update_log2``, ``overflow_threshold``, ``force_size``
 ``margin``) are kept in shadow registers, and the status fields are loaded from
 a snapshot of the core's counts.
 
-An update sends the shadows to the core, which applies them whole. A new sample
-or update period restarts the counters and clears the sums. A new threshold or
-forced size acts at the next decision, and a retirement in progress continues.
+An update sends the shadows to the core, which applies them whole. A transfer
+that changes the corrected sample or update period restarts the counters and
+clears the sums. The other fields act from the first cycle in which the
+transfer is in force, so an overflow add can follow at once, while a
+retirement or a forced step waits for the next period end. The transfer itself
+does not stop a retirement in progress.
 Each transfer in either direction is a four-phase request and acknowledgement.
 The sender holds the data from its request until the acknowledgement, so the
 receiver captures a stable word once its synchronized request is seen. The word

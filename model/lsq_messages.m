@@ -180,10 +180,11 @@ begin
   end;
 end;
 
+-- An empty queue holds nothing in the bank wherever its pointers stand
 function queue_clear(q : Queue; r : Bank) : boolean;
 begin
   if q.tail.lap = q.head.lap then
-    return q.tail.idx <= r * (QUEUE_SIZE / BANKS);
+    return q.head.idx = q.tail.idx | q.tail.idx <= r * (QUEUE_SIZE / BANKS);
   end;
   return q.rec <= r * (QUEUE_SIZE / BANKS);
 end;

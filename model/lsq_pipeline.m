@@ -221,10 +221,11 @@ begin
   return ROB_SIZE;
 end;
 
+-- An empty queue holds nothing in the bank wherever its pointers stand
 function queue_clear(q : Queue; r : Bank) : boolean;
 begin
   if q.tail.lap = q.head.lap then
-    return q.tail.idx <= r * PER_BANK;
+    return q.head.idx = q.tail.idx | q.tail.idx <= r * PER_BANK;
   end;
   return q.rec <= r * PER_BANK;
 end;
@@ -778,6 +779,9 @@ invariant "live banks contiguous from bank 0"
 
 invariant "wrap point within the live banks"
   wrap_banks >= 1 & wrap_banks <= live_count();
+
+invariant "no bank left retiring with both queues empty"
+  retire != BANKS -> (lp.head != lp.tail | sp.head != sp.tail);
 
 invariant "an empty queue accepts an allocation"
   (lp.head = lp.tail -> can_allocate(lp)) & (sp.head = sp.tail -> can_allocate(sp));

@@ -89,6 +89,7 @@ views-top-flat               views        --         --         --        --    
 top-eco-early                signoff      +6.5       0          +6.0 FF   0         0      top PASS; flat met in both modes, +3.1 ps FF
 release-1.1                  signoff      +1.8/+3.8  0          +6.0 FF   0         0      clean make signoff PASS, 9,102 s; 2,039 hold bufs
 bench-resize-control         bench        --         --         --        --        --     4 new tests fail before, pass after
+resize-signoff               signoff      +1.8/+3.5  0          +5.6 FF   0         0      make signoff PASS, 6,000 s; 2,688 hold bufs
 ===========================  ===========  =========  =========  ========  ========  =====  ====================
 
 The rows without figures stopped before timing, at the error that their

@@ -35,16 +35,16 @@ lsq_top,bench_virus_start_ns,1645.2
 lsq_top,bench_virus_store_bank_occupancy_min,4
 lsq_top,bench_virus_store_occupancy,60.1
 lsq_top,bench_virus_store_occupancy_min,60
-lsq_top,cell_area_um2,2914.13
+lsq_top,cell_area_um2,3030.25
 lsq_top,core_area_um2,63498.2
 lsq_top,die_area_um2,64748.1
 lsq_top,excepted_endpoints,748
 lsq_top,exceptions,12
-lsq_top,hold_slack_ns,0.006006
+lsq_top,hold_slack_ns,0.00564
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,109.171
-lsq_top,setup_slack_ns,0.003766
-lsq_top,synth_cells,15678
+lsq_top,power_mw,109.508
+lsq_top,setup_slack_ns,0.003467
+lsq_top,synth_cells,16167
 lsq_top,timed_endpoints,20056
-lsq_top,wire_length_um,880554
+lsq_top,wire_length_um,881172

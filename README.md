@@ -14,66 +14,65 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 
 ## Status
 
-**Release 1.1 is commit d127a9c.** One `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` from a clean checkout of it, with `build/` and
-`HOME` empty, ended after 9,102 s with `make signoff: SIGNOFF PASS at both
-levels and every own check passed` (run release-1.1). The figures below
-come from that build unless a run is named. Later commits change records
-and documents only.
+**Release 1.2 is commit a37d677.** It mends four faults of the spine's
+resize control (run bench-resize-control): `disp_ready` lost a cycle after
+a retirement's wrap point moved, a stall count over the threshold held back
+a retirement at eight banks, an empty queue whose pointers stood in the
+retiring bank kept it from being disabled, and banks were added while
+D-cache misses were outstanding. The top was laid out again for it. With
+`build/` empty and, through `env -i`, only `PATH` and an empty `HOME`,
+`make LEVEL=lsq_tile gds NUM_CORES=12` and then `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` on that commit's tree ended after 2,433 s and
+6,000 s with `make signoff: SIGNOFF PASS at both levels and every own check
+passed` (run resize-signoff). The figures below come from that build unless
+a run is named. Later commits change records and documents only.
 
-- **Tile (`lsq_tile`): SIGNOFF PASS**, 26 checks (the lock check does not
-  apply in a checkout without the specification lock beside it, and the
-  record check had no earlier rows). Setup +1.847 ps at SS, hold +5.352 ps
-  at FF, 10.56 mW at TT.
-- **Top (`lsq_top`): SIGNOFF PASS**, 28 checks. Setup +3.766 ps at SS, hold
-  +6.006 ps at FF, port registers within 52.0 ps of the mean (58.8 ps
-  allowed), 2,039 hold buffers (4,192 in release 1.0), virus power
-  109.17 mW at TT, IR drop 1.022% (7.15 mV) against its 1.8% share.
-- **Flat timing passes** in func and shift at SS and FF: setup +3.8 ps at
-  SS, hold +0.9 ps at FF (into a tile).
+- **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.847 ps at SS,
+  hold +5.352 ps at FF, 10.56 mW at TT, as in release 1.1 (the tile did not
+  change).
+- **Top (`lsq_top`): SIGNOFF PASS**, 29 checks. Setup +3.467 ps at SS, hold
+  +5.640 ps at FF, port registers within 56.3 ps of the mean (58.8 ps
+  allowed), 2,688 hold buffers, virus power 109.51 mW at TT, IR drop
+  1.118% (7.83 mV) against its 1.8% share.
+- **Flat timing passes** in func and shift at SS and FF: setup +4.3 ps at
+  SS, hold +3.7 ps at FF (into a tile).
 - **Own checks pass**: floorplans, SLVT share, scan shift through every
   chain of both levels, four-state reset, the IR sum (1.389% at u_tile1
-  VSS, 1.736% at 1.25 x virus power, against 3%) and 25 bad inputs.
+  VSS, 1.737% at 1.25 x virus power, against 3%) and 25 bad inputs.
 
-What changed since release 1.0: the top's input port registers sit on a
-clock branch of their own inside sign-off's port skew window (run
-top-port-window); the top's ECO repairs hold in rounds, with each
-endpoint's input path read apart (run top-eco-rounds), and times min
-paths on the tiles' early views (run top-eco-early); the ECO keeps a slew
-margin; the top's timing models are written from the netlists timed flat
-(run views-top-flat).
+**Release 1.1 is commit d127a9c** (run release-1.1, 9,102 s from a clean
+checkout, both levels PASS, top +3.766/+6.006 ps, 2,039 hold buffers).
+**Release 1.0 is commit 716b35a (tag `v1.0`, layout of commit 59c05c1).**
+Its `make signoff` from a clean checkout passed at both levels in 7,009 s
+(run clean-signoff-pass), and `signoff run --release` passed on both levels
+(run release-1.0). The integration notes (doc/integration.rst) give that
+build's pin latencies, port slacks and supply figures.
 
-**Release 1.0 is commit 716b35a (tag `v1.0`, layout of commit 59c05c1).** Its `make signoff` from a clean checkout passed at both levels
-in 7,009 s (run clean-signoff-pass), and `signoff run --release` passed
-on both levels (run release-1.0). The integration notes
-(doc/integration.rst) give that build's pin latencies, port slacks and
-supply figures. They were not computed again on the builds after it.
+The RTL last changed at commit a37d677. Each figure below names the run
+that made it; the records under `runs/` give the commit and the command.
 
-The RTL is frozen at commit a176a0e. Each figure below names the run that
-made it; the records under `runs/` give the commit and the command.
-
-| Target | Specification | Measured (run release-1.1 unless named) | Status |
+| Target | Specification | Measured (run resize-signoff unless named) | Status |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.847 ps; top +3.766 ps; flat +3.8 ps (+17.5 ps out of the tiles) | met |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.352 ps; top +6.006 ps (+21.2 ps at SS); flat +0.9 ps at FF in func and shift, +7.6 ps at SS | met |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1176 ps, slack >= 0 | tile +1.847 ps; top +3.467 ps; flat +4.3 ps (+15.8 ps out of the tiles) | met |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.352 ps; top +5.640 ps (+25.4 ps at SS); flat +3.7 ps at FF in func and shift, +16.4 ps at SS | met |
 | Ring clock, asynchronous | 5000 ps, crossings bounded by 1176 ps | crossings check passes at both levels | met |
-| Scan shift | 10 ns, both clocks | top shift setup +399.8 ps at SS, hold +6.0 ps at FF; flat shift passes at SS and FF; every chain shifts end to end | met |
+| Scan shift | 10 ns, both clocks | top shift setup +358.1 ps at SS, hold +5.6 ps at FF; flat shift passes at SS and FF; every chain shifts end to end | met |
 | Throughput | 3 load and 2 store results a cycle | 3.000 and 2.000 in the virus run, queues kept full (load 92.1 of 96, store 60.1 of 64; run bench-virus-full) | met |
 | Forward latency | at most 4 cycles | 4 cycles | met |
-| SLVT share | at most 25% of cells | tile 2.2%, spine 1.1%, block 2.1% of 208,964 routed cells | met |
+| SLVT share | at most 25% of cells | tile 2.2%, spine 0.9%, block 2.0% of 210,194 routed cells | met |
 | Tile outline | 2:1 at 62% | 49.14 x 98.28 um, 62.19% synthesized, 70.5% of the core routed | met as synthesized utilization |
 | Tile cells | about 22,000 (ceiling 44,000) | 21,947 synthesized, 23,227 routed (56 hold buffers) | met |
-| Spine cells | about 12,000 (ceiling 24,000) | 15,678 synthesized, 23,148 placed (2,039 hold buffers; 4,192 in release 1.0) | synthesized count within the ceiling |
+| Spine cells | about 12,000 (ceiling 24,000) | 16,167 synthesized, 24,386 routed (2,688 hold buffers; 2,039 in release 1.1) | synthesized count within the ceiling |
 | Top outline | goal on die area | 150.444 x 430.38 um, 64,748 um2 | goals check passes |
 | Channels between tiles | at most 10 um | 5.016 um, no cells | met |
 | Pins and edges | tile pins on the long edge facing the spine; AGU and D-cache south, dispatch and ROB north, ring west | floorplan check passes, 0 of 959 top pins and 0 of 994 tile pins off their edge | met |
 | Layers | tiles M1 to M6, spine M7, power M8 and M9 | sign-off's routing and deck checks pass at both levels; 0 router markers on the tile and the top | met |
-| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV, run top-ir-closure, unchanged tile); top 1.022% (7.15 mV VSS, south pin band); sum in `make signoff` 1.389% at u_tile1 VSS, 1.736% at 1.25 x | met |
-| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.17 mW (84.46 mW in the tiles, 24.7 mW in the spine); 136.5 mW at 1.25 x | measured |
+| Static IR drop | 2.4% at virus power (3% at 1.25 x), tile 0.6% and top 1.8% | tile 0.500% (3.50 mV, run top-ir-closure, unchanged tile); top 1.118% (7.83 mV VSS, south pin band); sum in `make signoff` 1.389% at u_tile1 VSS, 1.737% at 1.25 x | met |
+| Virus power | measured at TT over the virus window (1,645.2 to 5,173.2 ns) | tile 10.56 mW; block 109.51 mW (84.46 mW in the tiles, 25.0 mW in the spine); 136.9 mW at 1.25 x | measured |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | caught | top 100% (control 100%); tile 93.3% (control 100%), the survivors in runs/bench-mutants.rst | met as the tool judges |
 | Scan chains and reset state | every chain shifts, no control output unknown after reset | tile 2 chains of 1,393 and 1,394 flops; top 7 chains through the routed tiles; every control bit known after reset at both levels | met |
-| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both levels in one clean `make signoff` of commit d127a9c (run release-1.1), as for release 1.0 (run clean-signoff-pass) | met |
+| Sign-off | SIGNOFF PASS on both levels | SIGNOFF PASS on both levels in one `make signoff` from an empty build of commit a37d677 (run resize-signoff), as for release 1.1 (run release-1.1) and release 1.0 (run clean-signoff-pass) | met |
 
 Known weaknesses, not yet mended:
 
@@ -81,16 +80,19 @@ Known weaknesses, not yet mended:
   route (-10.1 ps at global route, -42.5 ps on the routed SPEF), so the
   threshold swaps of the ECO carry much of the top's setup closure (50
   swaps in run clean-signoff-pass).
-- Hold buffers on the top: 2,039 on the top of release 1.1, against 4,192
-  in release 1.0. The statement of work aims at 1,000 or fewer. The
+- Hold buffers on the top: 2,688 on the top of release 1.2, 2,039 on
+  release 1.1's and 4,192 on release 1.0's. The statement of work aims at
+  1,000 or fewer. The
   budgets' reference is timed on its early clock and a port register on
   its late one, which costs 37.5 ps at FF for a register at the mean. A
   branch 49.3 ps ahead at FF left 991 at the tree stage, but sign-off
   holds every register on a port path within 58.8 ps of the mean at each
   corner, and inside that window the branch leads by about 22 ps at FF.
   The ECO's input hold margins follow the tiles' lead over the spine
-  (18.3 ps at FF and 31.9 ps at SS on the release build). Each attempt is
-  in runs top-port-clock and top-port-window.
+  (23.3 ps at FF and 39.5 ps at SS on release 1.2's build, 18.3 and
+  31.9 ps on release 1.1's), and release 1.2's ECO padded 555 pins with 868
+  buffers (run resize-signoff). Each attempt is in runs top-port-clock and
+  top-port-window.
 - The cross-bank merge has no placement region: synthesis folds its OR
   chain into gates that take several tile rows, and the global placer
   diverged with regions of either shape (run top-spine-rebuild).
@@ -113,14 +115,15 @@ Known weaknesses, not yet mended:
   The cause has not been traced.
 - IR hot spots. Spots S1 (the spine's edges) and T1 (the tile's north
   rows) are cleared (run top-ir-closure). The top's worst drop is on VSS
-  in the south pin band, 7.15 mV (1.022%) on the top of release 1.1, under
-  an input buffer (`input14582`) among the input buffers and the input
-  ports' hold buffers, about 47 um from the nearest bump (7.28 mV on run
-  top-port-window, 7.60 mV on release 1.0's tree). Its cause is that
-  distance, under 140 uW of logic and 6 uW of clock cells (run
-  top-port-window). No strap has been added for it, so no attempt to
-  clear it has been made; the limit holds (combined 1.736% at 1.25 x
-  virus power, against 3%). The tile's worst spot, 3.50 mV, is
+  in the south pin band, 7.83 mV (1.118%) on the top of release 1.2, under
+  an input port's hold buffer (`hold16479`, at 139.02, 9.18 um) among the
+  input buffers and the input ports' hold buffers (7.15 mV on release
+  1.1's top under `input14582`, 46.5 um from a bump, 7.60 mV on release
+  1.0's tree). Its cause is that distance, under 140 uW of logic and 6 uW
+  of clock cells (run top-port-window), and the band's hold buffers add to
+  it. No strap has been added for it, so no attempt to clear it has been
+  made; the limit holds (combined 1.737% at 1.25 x virus power, against
+  3%). The tile's worst spot, 3.50 mV, is
   logic-dominated, so the clock buffers over the entry registers, the
   risk the specification names, were not spread.
 - `make signoff` adds the tile's one run of record to the top's drop at
@@ -128,12 +131,12 @@ Known weaknesses, not yet mended:
 
 Open work:
 
-1. On the release 1.1 build: `make views` and `make views-check`, `make
+1. On the release 1.2 build: `make views` and `make views-check`, `make
    ir-maps`, `signoff run --release` on both levels and the integration
-   notes recomputed. Each is recorded in run release-1.1 as far as it ran;
-   the integration notes still give release 1.0's pin latencies, port
+   notes recomputed. Each is recorded in run resize-signoff as far as it
+   ran; the integration notes still give release 1.0's pin latencies, port
    slacks and supply figures.
-2. The top's south pin band drop (7.15 mV VSS): straps and vias there,
+2. The top's south pin band drop (7.83 mV VSS): straps and vias there,
    with both levels signed off after the change.
 3. Fewer hold buffers on the top's input paths inside the port skew
    window (aim 1,000).

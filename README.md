@@ -10,7 +10,7 @@ own 200 MHz clock. The block is hardened as two levels: the bank tile
 `lsq_tile`, placed eight times, and the top `lsq_top`, which holds the spine
 (allocation, pointers, cross-bank picks, store drain, resize controller, ring).
 
-![Routed top of release 1.1 (commit d127a9c, run release-1.1): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
+![Routed top of release 1.2 (commit a37d677, run resize-signoff): the streamed GDS with the tiles in two mirrored columns and the spine's M5 and M7 buses between them](runs/lsq_top_route.png)
 
 ## Status
 

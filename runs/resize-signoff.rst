@@ -61,6 +61,31 @@ the input ports' hold buffers in the south pin band. The band now holds
 more of those buffers, and its drop rose from 7.15 to 7.83 mV, against the
 top's share of 1.8%.
 
-Not done in this run: ``make views-check``, ``make ir-maps`` and
-``signoff run --release`` (recorded below as far as they ran), and the hold
-census.
+After the run
+-------------
+
+On the same build, with ``env -i`` as above:
+
+- ``signoff run signoff/lsq_tile.toml --release -j 4`` and the same for
+  ``lsq_top``, side by side, each into its own folder under
+  ``build/release``: ``SIGNOFF PASS lsq_tile: 28 passed`` and ``SIGNOFF
+  PASS lsq_top: 30 passed``, their record checks comparing the rows that
+  this run wrote (about 20 and 40 minutes).
+- ``make views`` (583 s for the top's views, 553 s for its early views,
+  97 s for the SDC) and ``make views-check``, which passed every step::
+
+      views_readback: sdc      PASS both modes read without an unmatched object and write back line for line as
+      handed off; func setup +3.47 ps at SS, hold +5.64 ps at FF, shift setup +358.05 ps at SS, hold +5.64 ps at FF
+      views_readback: liberty  PASS TT read, 959 ports timed, not compared; SS 1914 checks, model less flat at most
+      +0.3 ps on setup (fwd_hit[2]), +0.0 ps on hold (agu_store_addr[81]); FF 1914 checks, model less flat at most
+      +0.3 ps on setup (fwd_hit[2]), +0.0 ps on hold (agu_load_addr[109])
+
+  The handed-off SDC reads func setup at SS as sign-off does (+3.47 ps).
+- ``make -j8 ir-maps IR_THREADS=1``: eight tile runs at each instance's
+  own sites, all exit 0, up to 3.60 mV in a tile; ``ir_sum: PASS worst sum
+  9.73 mV at u_tile1 VSS, 1.389 %``, 1.737% at 1.25 x virus power.
+  ``runs/ir_top.png`` is of this build; the tile's map did not change.
+- ``scripts/pin_table.tcl`` and ``scripts/pin_timing.tcl`` at SS, TT and FF
+  for the integration notes, which now give this build's figures.
+
+Not done: the hold census of this build's top.

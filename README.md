@@ -24,8 +24,12 @@ D-cache misses were outstanding. The top was laid out again for it. With
 `make LEVEL=lsq_tile gds NUM_CORES=12` and then `make signoff NUM_CORES=12
 SIGNOFF_ARGS=--record` on that commit's tree ended after 2,433 s and
 6,000 s with `make signoff: SIGNOFF PASS at both levels and every own check
-passed` (run resize-signoff). The figures below come from that build unless
-a run is named. Later commits change records and documents only.
+passed` (run resize-signoff). On the same build `signoff run --release`
+passed on both levels, `make views-check` passed every step and `make
+ir-maps` passed, and the integration notes (doc/integration.rst) give its
+pin latencies, port slacks and supply figures. The figures below come from
+that build unless a run is named. Later commits change records and
+documents only.
 
 - **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.847 ps at SS,
   hold +5.352 ps at FF, 10.56 mW at TT, as in release 1.1 (the tile did not
@@ -45,8 +49,7 @@ checkout, both levels PASS, top +3.766/+6.006 ps, 2,039 hold buffers).
 **Release 1.0 is commit 716b35a (tag `v1.0`, layout of commit 59c05c1).**
 Its `make signoff` from a clean checkout passed at both levels in 7,009 s
 (run clean-signoff-pass), and `signoff run --release` passed on both levels
-(run release-1.0). The integration notes (doc/integration.rst) give that
-build's pin latencies, port slacks and supply figures.
+(run release-1.0).
 
 The RTL last changed at commit a37d677. Each figure below names the run
 that made it; the records under `runs/` give the commit and the command.
@@ -109,10 +112,11 @@ Known weaknesses, not yet mended:
   to 8.4 ps (run views-top-early). The models' clock insertion arcs count
   every register; section 8 of the *Okavango-LSQ integration notes* sets
   them against the pin latencies of its section 3.2.
-- The handed-off SDC of release 1.0 reads func setup at SS 1.46 ps under
+- The handed-off SDC of release 1.0 read func setup at SS 1.46 ps under
   sign-off's figure on the same files (+0.39 against +1.85 ps, run
-  views-clean). On the build of run top-ir-closure the gap is 0.04 ps.
-  The cause has not been traced.
+  views-clean). On the build of run top-ir-closure the gap was 0.04 ps,
+  and on release 1.2's there is none (+3.47 ps, run resize-signoff). The
+  cause has not been traced.
 - IR hot spots. Spots S1 (the spine's edges) and T1 (the tile's north
   rows) are cleared (run top-ir-closure). The top's worst drop is on VSS
   in the south pin band, 7.83 mV (1.118%) on the top of release 1.2, under
@@ -131,15 +135,12 @@ Known weaknesses, not yet mended:
 
 Open work:
 
-1. On the release 1.2 build: `make views` and `make views-check`, `make
-   ir-maps`, `signoff run --release` on both levels and the integration
-   notes recomputed. Each is recorded in run resize-signoff as far as it
-   ran; the integration notes still give release 1.0's pin latencies, port
-   slacks and supply figures.
-2. The top's south pin band drop (7.83 mV VSS): straps and vias there,
+1. The top's south pin band drop (7.83 mV VSS): straps and vias there,
    with both levels signed off after the change.
-3. Fewer hold buffers on the top's input paths inside the port skew
-   window (aim 1,000).
+2. Fewer hold buffers on the top's input paths inside the port skew
+   window (aim 1,000; 2,688 on release 1.2).
+3. The hold census of release 1.2's top (`make LEVEL=lsq_top census
+   STAGE_DB=6_final`).
 
 ## Documents
 

@@ -88,4 +88,7 @@ On the same build, with ``env -i`` as above:
 - ``scripts/pin_table.tcl`` and ``scripts/pin_timing.tcl`` at SS, TT and FF
   for the integration notes, which now give this build's figures.
 
-Not done: the hold census of this build's top.
+- ``make LEVEL=lsq_top census STAGE_DB=6_final``: of the 2,688 hold
+  buffers (196.0 um2), 2,249 are on paths from input ports (1,258 from a
+  port, 982 from a gate fed by ports alone), 262 on scan hops, 173 on
+  register and tile paths and 4 on the ``scan_en`` tree.

@@ -138,9 +138,8 @@ Open work:
 1. The top's south pin band drop (7.83 mV VSS): straps and vias there,
    with both levels signed off after the change.
 2. Fewer hold buffers on the top's input paths inside the port skew
-   window (aim 1,000; 2,688 on release 1.2).
-3. The hold census of release 1.2's top (`make LEVEL=lsq_top census
-   STAGE_DB=6_final`).
+   window (aim 1,000; 2,688 on release 1.2, 2,249 of them on paths from
+   input ports, run resize-signoff).
 
 ## Documents
 

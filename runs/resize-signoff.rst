@@ -8,9 +8,11 @@ tile's RTL and every flow file are those of release 1.1.
 
 With ``build/`` empty at the start and, through ``env -i``, only ``PATH``
 and an empty ``HOME``, ``make LEVEL=lsq_tile gds NUM_CORES=12`` built the
-tile (2,433 s) and ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` then
-ran from 01:39:45 to 03:19:45 (6,000 s) on the working tree of commit
-a37d677 and ended with::
+tile (2,433 s) and ``make LEVEL=lsq_top synth NUM_CORES=12`` the top's
+netlist (47 s). ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` then
+kept those stages, whose inputs had not changed, and ran from 01:39:45 to
+03:19:45 (6,000 s). The working tree's RTL, testbench and flow were those
+that commit a37d677 holds. It ended with::
 
     SIGNOFF PASS lsq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS lsq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record

@@ -21,10 +21,11 @@ a retirement at eight banks, an empty queue whose pointers stood in the
 retiring bank kept it from being disabled, and banks were added while
 D-cache misses were outstanding. The top was laid out again for it. With
 `build/` empty and, through `env -i`, only `PATH` and an empty `HOME`,
-`make LEVEL=lsq_tile gds NUM_CORES=12` and then `make signoff NUM_CORES=12
-SIGNOFF_ARGS=--record` on that commit's tree ended after 2,433 s and
-6,000 s with `make signoff: SIGNOFF PASS at both levels and every own check
-passed` (run resize-signoff). On the same build `signoff run --release`
+`make LEVEL=lsq_tile gds NUM_CORES=12` (2,433 s) and `make LEVEL=lsq_top
+synth NUM_CORES=12`, then `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
+(6,000 s, which kept those stages), on a tree whose RTL, testbench and flow
+equal commit a37d677's, ended with `make signoff: SIGNOFF PASS at both
+levels and every own check passed` (run resize-signoff). On the same build `signoff run --release`
 passed on both levels, `make views-check` passed every step and `make
 ir-maps` passed, and the integration notes (doc/integration.rst) give its
 pin latencies, port slacks and supply figures. The figures below come from

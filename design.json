@@ -62,9 +62,9 @@
       "+test=virus",
       "+test=forward +seed=3",
       "+test=violation +seed=5",
-      "+test=stall,add_during_misses +seed=7",
+      "+test=stall,add_during_misses,cancel_during_misses,stall_clear_during_misses +seed=7",
       "+test=flush +seed=11",
-      "+test=resize,retire_dispatch,retire_full_size,retire_empty_queue +seed=13",
+      "+test=resize,retire_dispatch,retire_dispatch_two_early,retire_dispatch_one_early,retire_dispatch_one_late,retire_dispatch_two_late,retire_full_size,retire_empty_queue,retire_empty_bank6,retire_empty_bank5 +seed=13",
       "+test=force +seed=17",
       "+test=ring +seed=19",
       "+test=core_reset +seed=23",

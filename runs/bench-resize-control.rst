@@ -78,16 +78,48 @@ passed: twelve runs in 13.8 s together (11.9 s before), 565 of 565 lines and
 Case 4 also failed on two copies of the mended RTL with one of the miss
 terms taken out (the add's, then the cancel's).
 
+Cases around the mends
+----------------------
+
+Eleven further tests, added after the layout of run resize-signoff, cover
+the cycles and positions around the four cases. All pass on the mended RTL.
+Each was also run on wrong variants of the RTL, listed with the result.
+
+==============================  =======  ==========================================  ===========================
+Test                            Run      Drives and expects                          Wrong variant, result
+==============================  =======  ==========================================  ===========================
+``retire_dispatch_two_early``,  resize   The request of ``retire_dispatch`` in       Old free count: pass.
+``_one_early``, ``_one_late``,           P+1, P+2, P+4 or P+5. ``disp_ready`` is     Allocator taking the new
+``_two_late``                            checked in every cycle from P+1 to P+7,     point from P+5:
+                                         then the store indices                      ``_one_late`` fails
+``retire_empty_bank6``,         resize   Empty queues at load 79 and store 53, and   Before the mends: fail
+``retire_empty_bank5``                   at load 66 and store 44                     (live 7 and 6, retiring)
+``cancel_during_misses``        stall    Five banks, bank 4 retiring, a stall        Cancel's miss term taken
+                                         overflow with three misses outstanding:     out, and before the
+                                         no cancel until they complete, then a       mends: fail
+                                         cancel and no add
+``stall_clear_during_misses``   stall    Refusals from P-19 to P+5 with two misses   No clear while misses are
+                                         outstanding leave a count of exactly 5:     outstanding, a clear one
+                                         no add after the misses complete until      cycle late, and before
+                                         the seventh refusal                         the mends: fail
+==============================  =======  ==========================================  ===========================
+
+The four dispatch tests pass on the RTL before the mends too. The fault
+shows only in P+3, the one cycle in which the allocator's wrap point and
+the one that ``disp_ready`` counts with differ, and ``retire_dispatch``
+covers that cycle. The other tests catch every variant tried. The bench
+still has twelve runs, 13.9 s together, and ``signoff run
+signoff/lsq_top.toml --only design,bench,mutants,coverage`` passed with
+them: 565 of 565 lines, 193 of 193 branches, 30 of 30 mutants and 20 of
+20 in control logic caught.
+
 Not covered
 -----------
 
-- Case 1 is tested at the one cycle that the fault needs, not one or two
-  cycles either side of it.
-- Case 3 leaves the pointers in bank 7 only, not in banks 5 or 6.
-- A cancel with misses outstanding is tested toward a forced size only, not
-  after a stall overflow. The stall count's clear at a period end with misses
-  outstanding has no directed test.
-- The reference model never requires a retirement or a disable. The directed
-  tests carry those checks.
-- Gate-level simulation of the new tests runs in the sign-off of the new
-  layout, not here.
+- The reference model never requires a retirement or a disable. The
+  directed tests carry those checks.
+- The layout of run resize-signoff was signed off with the first four
+  tests. The later eleven ran at gate level afterwards, on that build's
+  netlists: ``signoff run signoff/lsq_top.toml --only design,bench,gatesim``
+  passed (gatesim 24 of 24 items, the synthesized and the final netlist
+  from three random starts and from all ones).

@@ -30,7 +30,8 @@ passed on both levels, `make views-check` passed every step and `make
 ir-maps` passed, and the integration notes (doc/integration.rst) give its
 pin latencies, port slacks and supply figures. The figures below come from
 that build unless a run is named. Later commits change records and
-documents only.
+documents, and add eleven tests to the testbench, which pass at gate level
+on that build's netlists (run bench-resize-control).
 
 - **Tile (`lsq_tile`): SIGNOFF PASS**, 27 checks. Setup +1.847 ps at SS,
   hold +5.352 ps at FF, 10.56 mW at TT, as in release 1.1 (the tile did not

@@ -121,5 +121,6 @@ Not covered
 - The layout of run resize-signoff was signed off with the first four
   tests. The later eleven ran at gate level afterwards, on that build's
   netlists: ``signoff run signoff/lsq_top.toml --only design,bench,gatesim``
-  passed (gatesim 24 of 24 items, the synthesized and the final netlist
-  from three random starts and from all ones).
+  and the same for ``lsq_tile`` passed (gatesim 24 of 24 items at each
+  level, the synthesized and the final netlist from three random starts
+  and from all ones).
